@@ -72,6 +72,8 @@ def sat_add(total, addend):
     """Add one signed component; return (result, saturation event)."""
     if is_clamp(total):
         return total, True
+    if is_clamp(addend):
+        return addend, True
     exact = total + addend
     if exact > CLAMP_POS:
         return CLAMP_POS, True
@@ -343,10 +345,10 @@ class FruModel:
         accepted = 0
 
         for atom_id, force in updates:
-            accepted += 1
             if atom_id == EMPTY_ID:
                 self.reserved_id = True
                 continue
+            accepted += 1
             bank_number = hash_bank(atom_id, self.num_banks)
             result = self.banks[bank_number].update(atom_id, force)
             bank_updates[bank_number] += 1
@@ -370,8 +372,7 @@ class FruModel:
 
         flits = drain_banks(self.banks, presence, self.drain_group)
         self.accepted += accepted
-        if updates:
-            self.steps += 1
+        self.steps += 1
         return StepResult(
             sums=sums, exact=exact, saturated_atoms=saturated_atoms,
             dropped_atoms=dropped_atoms, flits=flits, updates=len(updates), accepted=accepted,

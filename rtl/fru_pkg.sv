@@ -58,12 +58,17 @@ package fru_pkg;
     return INDEX_W'(key % PRIMARY_ENTRIES);
   endfunction
 
-  // Saturating add of one component; clamp values absorb
+  // Saturating add of one component
+  // A clamp value in either operand absorbs the add, the running sum's first, so that a partial sum
+  // clamped in a merge window stays clamped when the bank adds it.
   function automatic logic [FORCE_W-1:0] sat_add(input logic [FORCE_W-1:0] a,
                                                  input logic [FORCE_W-1:0] b);
     logic [FORCE_W:0] exact;
     if (a == CLAMP_POS || a == CLAMP_NEG) begin
       return a;
+    end
+    if (b == CLAMP_POS || b == CLAMP_NEG) begin
+      return b;
     end
     exact = {a[FORCE_W-1], a} + {b[FORCE_W-1], b};
     if (exact[FORCE_W] != exact[FORCE_W-1]) begin
@@ -76,7 +81,7 @@ package fru_pkg;
   function automatic logic sat_event(input logic [FORCE_W-1:0] a,
                                      input logic [FORCE_W-1:0] b);
     logic [FORCE_W:0] exact;
-    if (a == CLAMP_POS || a == CLAMP_NEG) begin
+    if (a == CLAMP_POS || a == CLAMP_NEG || b == CLAMP_POS || b == CLAMP_NEG) begin
       return 1'b1;
     end
     exact = {a[FORCE_W-1], a} + {b[FORCE_W-1], b};

@@ -114,7 +114,8 @@ def test_flags_stay_set_across_steps():
     first, second = model.run_steps([[(atom_id, (fm.CLAMP_POS, 0, 0)), (atom_id, (1, 0, 0))],
                                      [(atom_id, (1, 0, 0))]])
     bank = fm.hash_bank(atom_id)
-    assert first.saturations[bank] == 1 and second.saturations[bank] == 1
+    # A force equal to a clamp value is itself an event, so the first step counts two
+    assert first.saturations[bank] == 2 and second.saturations[bank] == 2
     assert second.saturated_flags[bank] and second.sums[atom_id] == (1, 0, 0)
     model.clear()
     assert not model.banks[bank].saturated_flag and model.banks[bank].saturations == 0
@@ -129,7 +130,7 @@ def test_reserved_id_is_discarded():
     result = fm.FruModel().run_step([(fm.EMPTY_ID, (1, 1, 1)), (fm.make_id(1, 1), (2, 2, 2))])
     assert result.reserved_id
     assert list(result.sums) == [fm.make_id(1, 1)]
-    assert result.accepted == 2
+    assert result.accepted == 1
 
 
 # Overflow and shared entries

@@ -1,0 +1,133 @@
+=================================
+Leatherback-FRU integration notes
+=================================
+
+``fru`` is handed to the chip top as a finished hard block with its own scan chains, memory BIST and TAP. It
+takes forces from the interaction pipelines at its west edge and sends sums to the torus router at its east edge.
+These notes list what the chip top must provide and keep to. The ports, registers and behaviour are in the
+*Leatherback-FRU interface*, and the design and its budgets in the *Leatherback-FRU specification*.
+
+
+Clocks
+======
+
+``clk`` runs at 900 MHz. ``s_axi_aclk`` must be ``clk`` divided by two from the same source, with its rising
+edges aligned to every other rising edge of ``clk`` at the block's pins. The block times the paths between the
+two domains as synchronous, because the register file reads the core counters directly. Balance the chip's clock
+trees to the two pins so that the skew between them stays within the chip's clock uncertainty. A phase offset or
+an unrelated 450 MHz clock is not allowed.
+
+``tap_tck`` runs at 25 MHz at most and is asynchronous to both.
+
+The port budgets in the interface (section *Clocks and port timing*) count from the mean arrival of the clock at
+the block's registers. The block's timing model gives its internal clock insertion, so you can time the chip's
+side against it. The block was timed with every input driven by a BUFx4_ASAP7_75t_L and every output loaded with
+10 fF.
+
+
+TDO
+===
+
+``tap_tdo`` is launched on the rising edge of ``tap_tck``. IEEE 1149.1 wants TDO to change on the falling edge,
+and a falling-edge launch inside the block would leave no time under a 50% output budget. Place a flop clocked
+on the falling edge of TCK between ``tap_tdo`` and the chip's TDO pad. It captures the bit half a period after the
+block launches it, and the chip's TDO then changes on the falling edge as the standard requires.
+
+``tap_tdo`` is 0 outside Shift-IR and Shift-DR, and the block has no TDO enable output. If the chip's TDO pad
+needs an enable, derive it from the chip's own TAP state. In a chain of TAPs the block adds one bypass bit after
+Test-Logic-Reset, because it has no IDCODE.
+
+
+Resets
+======
+
+``rst_n`` and ``s_axi_aresetn`` are synchronized inside the block, so their clocks must run while they are low.
+Hold each low for at least three rising edges of its clock. ``tap_trst_n`` is asynchronous. Drive it from the
+chip's power-on reset, together with any TRST pin, so that the TAP starts in Test-Logic-Reset with TCK stopped.
+Otherwise the instruction register can wake up as INTEST or MBIST_START and keep the block isolated.
+
+Assert ``rst_n`` alone only when every egress credit is back, which STATUS.CREDITS equal to CTRL.CREDIT_INIT and
+STATUS.STAGE_COUNT at 0 show. Otherwise reset the router's port at the same time. The reason is that the credit
+count restarts at CREDIT_INIT, and credits returned during the reset are ignored. The interface lists what each
+reset alone does (section *Resets*), including that a core reset drops every flit in flight.
+
+A reset of the register port alone returns CTRL to its reset value without touching the running core. Write
+CREDIT_INIT again before the next core reset if it differs from 8.
+
+
+Credits
+=======
+
+Write the depth of the router port's input buffer, in flits, to CTRL.CREDIT_INIT while ``rst_n`` is low or
+before it is asserted. The value is loaded only while the core is in reset. A value of 0 stops the egress for
+good.
+
+
+Scan and test modes
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Mode
+     - What the chip top provides
+   * - Scan shift
+     - ``scan_mode`` 1, ``scan_en`` 1, ``clk`` and ``s_axi_aclk`` at 10 ns. Data enters at ``scan_in[k]`` and
+       leaves at ``scan_out[k]`` for chains 0 to 15.
+   * - Scan capture
+     - ``scan_mode`` 1, ``scan_en`` 0, launch and capture pulses at the functional periods (``clk`` 1.111 ns,
+       ``s_axi_aclk`` 2.222 ns with its edges aligned as in functional mode).
+   * - Memory BIST
+     - ``scan_mode`` 0 and ``clk`` at 900 MHz. The run is started and read through the TAP.
+   * - INTEST
+     - ``scan_mode`` 0. The TAP instruction INTEST holds the block isolated while its neighbors are tested.
+
+While ``scan_mode`` is high the block is isolated and each domain reset follows its port, so hold ``rst_n`` and
+``s_axi_aresetn`` high in shift and capture unless a pattern resets the block. ``scan_en`` also drives the test
+enable of the clock gate.
+
+The 16 chains are stitched in placement order and balanced to within 2% in length. Lockup latches sit wherever
+a chain passes from one clock tree to another, the ``s_axi_aclk`` domain included. The kit's scan flop has only
+an inverted output, so data can invert along a chain. Each chain's length and inversion come with the
+scan-inserted netlist. The TAP registers and the reset synchronizer flops are not scanned. Hold ``tap_trst_n``
+low during scan test so that the TAP keeps its requests to the core constant.
+
+``scan_mode`` gates the ports at once, so raise it only while the block is out of traffic. The isolation by the
+TAP, by contrast, lets a flit in launch complete.
+
+While the TAP holds MBIST_START, MBIST_STATUS or INTEST, and during a BIST run, the AXI4-Lite port stalls every
+transaction. Software on the chip must not rely on the block's registers while a tester uses its TAP.
+
+
+Pins
+====
+
+The pin order is not fixed yet and will come with the block's LEF. The sides are fixed now. The ingress link is on
+the west edge and the egress link on the east edge. The AXI4-Lite, TAP and scan ports are on the south edge, with
+``clk`` and ``rst_n`` at its centre.
+
+
+Power
+=====
+
+The block is fed from one bump array at a 50 µm pitch, with VDD and VSS alternating, directly above it. Its own
+mesh runs on M8 and M9. The chip's bump map over the block must match that array. The block takes the whole
+static IR drop limit of 3% per rail at 1.25 times the workload's power, because no chip-level grid lies between
+the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
+levels, because their drops add.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views of the signed-off block (the README gives the command):
+
+* GDS of the block
+* LEF abstract with pins and obstructions
+* Liberty timing models at the sign-off corners
+* the scan- and BIST-inserted netlist
+* SPEF of the routed block
+* the SDC of each mode (func, shift, capture and bist)
+
+The pin order, these notes and the run records complete the hand-off.

@@ -1,0 +1,649 @@
+=============================
+Leatherback-FRU specification
+=============================
+
+Leatherback-FRU is the force return unit of one node of a 512-node molecular-dynamics machine, an 8x8x8 torus.
+The node's interaction pipelines compute bonded and pair forces in the box that holds each interaction's midpoint,
+and send the partial forces to this block, four atom updates per 512-bit flit. The block sums them per atom in
+eight hashed accumulator banks. At the end of each time step it returns each atom's sum to its home node through
+the torus router. Fixed-point forces keep the sums independent of the arrival order.
+
+The block is one flat hard macro ``fru`` in ASAP7, clocked at 900 MHz, with ten SRAM macros and about 50,000 cells
+by the requirement's estimate (see `Outline`_ for a count from the parameters). It carries its own full scan, memory
+BIST and IEEE 1149.1 TAP, because the chip top integrates it as a finished unit. The ports, formats, registers and
+the behaviour seen from outside are given in the *Leatherback-FRU interface*, which you should read with this
+document.
+
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``fru_ingress``
+     - Registers the 512-bit flit at the west edge. A two-entry skid buffer lets ``ingress_ready`` come from a
+       register.
+   * - Fan-out and hash
+     - ``fru_fanout``, ``fru_hash``
+     - Splits each flit into four update lanes, drops empty and reserved slots, and computes each update's bank
+       and primary entry. A flit is taken only when all lanes have room for their slots.
+   * - Crossbar
+     - ``fru_xbar``
+     - Carries four lane buses east-west under the bank row, each with a pipeline register. Each bank holds a
+       queue per lane (virtual output queues) and takes one update per cycle in round-robin order. A lane sends
+       only with a credit for the target queue, so it waits behind another bank's update only when that bank's
+       queue is full.
+   * - Bank
+     - ``fru_bank`` (eight)
+     - A merge window of pending updates, then the merge pipeline: read the record, compare the ID, follow the
+       chain, add with saturation, write back.
+   * - Drain
+     - ``fru_drain``
+     - Controls the step, keeps the presence map of home nodes, and walks the banks in passes at the end of the
+       step.
+   * - Packer and staging
+     - ``fru_packer``
+     - Fills one open flit per home node of the pass and queues full flits in the two 64x256 staging SRAMs.
+   * - Egress
+     - ``fru_egress``
+     - Sends staged flits east under credit flow control, from registers at the east edge.
+   * - Registers
+     - ``fru_regs``
+     - AXI4-Lite slave on ``s_axi_aclk`` with control, status, error flags and counters.
+   * - Sequencer
+     - ``fru_sequencer``
+     - Starts the bank initialization after reset and after BIST, and decides whether a BIST start request runs.
+   * - Memory BIST
+     - ``fru_mbist``
+     - March C- on all ten SRAMs at once, with a fail bit per macro.
+   * - TAP
+     - ``fru_tap``
+     - IEEE 1149.1 controller with BYPASS, MBIST_START, MBIST_STATUS and INTEST, reset by ``tap_trst_n``.
+   * - Isolation
+     - ``fru_isolation``
+     - Gates the link ports while the block is isolated.
+
+Macros and kit cells are instanced only inside wrappers: ``fru_sram_bank`` (fakeram_256x128 and its BIST
+collar), ``fru_sram_stage`` (fakeram7_64x256 and its collar), ``fru_clock_gate`` (ICGx1 with test enable),
+``fru_sync`` (two-flop synchronizer) and ``fru_reset_sync``. The only clock gate guards the packer's open flits,
+which hold still while no drain pass runs. The sizes are parameters in ``fru_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``NUM_BANKS``
+     - 8
+     - Throughput. Six banks stay below 3.0 updates per cycle.
+   * - ``NUM_LANES``
+     - 4
+     - Four slots per flit.
+   * - ``VOQ_DEPTH``
+     - 2
+     - The lane credit loop is three cycles, so one entry starves the lanes.
+   * - ``WINDOW_DEPTH``
+     - 8
+     - Throughput margin, see `Throughput`_.
+   * - ``DRAIN_GROUP``
+     - 8
+     - Home nodes per drain pass. Fewer passes than with 4, see `Drain time`_.
+   * - ``PRIMARY_ENTRIES``, ``BANK_ENTRIES``
+     - 192, 256
+     - Low chain rate with about 40 atoms per bank in the sustained workload.
+   * - ``STAGE_DEPTH``
+     - 64
+     - Depth of the 64x256 staging SRAMs.
+   * - ``EGRESS_CREDITS_RESET``
+     - 8
+     - Reset value of CTRL.CREDIT_INIT.
+
+
+Bank
+====
+
+Each bank owns one 256x128 single-port SRAM. Entries 0 to 191 form the primary region, which the hash indexes.
+Entries 192 to 255 form the overflow region, which a free pointer hands out in order. A chain pointer of zero ends
+a chain, and no chain can point at entry 0 because it is a primary entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field of a record
+   * - 31:0
+     - Sum x.
+   * - 63:32
+     - Sum y.
+   * - 95:64
+     - Sum z.
+   * - 119:96
+     - Atom ID.
+   * - 127:120
+     - Chain pointer.
+
+An empty entry holds ID ``0xFFFFFF``, zero sums and a zero pointer. After a core reset and after each BIST run,
+each bank writes all 256 entries empty, which takes 256 cycles. ``ingress_ready`` stays low until all banks are
+done. The bank selection and primary index are given in the interface (section *Bank selection*). For any run of
+consecutive local IDs of one home node, the counts per bank differ by at most one, so the dense local IDs of a
+home node spread evenly.
+
+Merge pipeline
+--------------
+
+An update that reaches the SRAM costs one read and one write. Each chain hop costs one more read, and a first
+update that allocates an overflow entry costs one more write to link it into the chain. A bank therefore retires
+at most one SRAM update every two cycles. The pipeline reads at cycle t, adds at t+1 and writes at t+2, so two
+updates overlap and the reads and writes come in pairs.
+
+Hazards are detected on the SRAM entry address, not on the atom ID, because two atoms can share an entry. These
+rules apply.
+
+* A read of an entry that has a write pending takes the whole pending record (ID, sums and pointer) instead of
+  the SRAM data. Link writes count as pending writes.
+* An add in flight on an entry that is being linked takes the new pointer.
+* A link write must come before any younger write to its entry, or carry that entry's newest sums. Without this
+  rule the following sequence loses an update. Atom B misses at entry P, whose owner A holds a sum of 100, and
+  reads P at t. An update of +5 for A reads P at t+1 and writes 105 at t+3. B's link write to P at t+4 then
+  restores the record that B read, with the sum of 100.
+* For back-to-back updates of one atom, the sum is forwarded from the adder output through the ID compare and
+  mux to the adder input within one cycle. This loop sets the bank's critical path.
+
+An update is retired when it is written, merged in the window or dropped. An update that needs an overflow entry
+when none is left is dropped, and the bank counts it and sets its overflow flag (interface, section *Overflow*).
+
+Merge window
+------------
+
+A merge window of ``WINDOW_DEPTH`` pending updates, each with its atom ID, sits in front of the pipeline. An
+arriving update for an atom already in the window is added into that entry and costs no SRAM access. Otherwise
+it takes a free entry. The oldest entry issues to the pipeline. An entry that issues in the same cycle as an
+arrival for its atom does not take that arrival, which then takes a new entry or waits.
+
+Saturation
+----------
+
+The window adder and the bank adder both use the saturating addition of the interface (section *Saturating
+addition*). The value held is the window entry in the window adder and the SRAM record in the bank adder. Each
+clamp value in either operand absorbs the add, so a clamp that a window entry reached before it was issued
+stays a clamp when the bank adds it, and a clamp in the record stays until the drain. When opposite clamps
+meet, the clamp already held stays.
+
+Saturating addition is not associative, and the window changes the grouping of the adds. A plain clamp that is
+not absorbing would let a component that saturated return to an ordinary-looking wrong value. With 0x7FFFFFF0,
+then +0x20, then -0x100, it would end at 0x7FFFFEFF, where the exact sum is 0x7FFFFF10 and another grouping
+gives that exact sum. The record has no spare bit for a per-atom saturation mark, so the flag and counter are
+kept per bank. A checker accepts, per component, the exact sum, or either clamp value when the bank's flag is
+set.
+
+Throughput
+----------
+
+Eight banks at one SRAM update every two cycles give four updates per cycle, which is exactly the peak input.
+Chain hops and the uneven number of updates per atom put the busiest bank about 1.2 times above the mean, so
+plain queues fall short of 3.4 updates per cycle whatever their depth. Four measures reach it together:
+
+#. The hash spreads each home node's local IDs evenly over the banks.
+#. The virtual output queues keep a lane from waiting behind another bank's update.
+#. The merge window takes about a tenth of the updates off the SRAMs.
+#. The 192-entry primary region keeps the chain rate near one atom in nine.
+
+The sustained workload is fixed before any throughput is measured, and is not changed to meet the target. It
+is the update stream that one central node (node 292) receives for a 23,558-atom system in a 62.2 Å periodic
+cube (the size of the common DHFR benchmark), spread over the 8x8x8 machine with a 9 Å cutoff and the midpoint
+method. Each pair gives one update to each of its two atoms, with force components below 2\ :sup:`20` in size, so
+no sum saturates. The updates arrive in random order, four per flit, and a flit is offered every cycle. This
+gives 14,270 updates to 332 atoms of 27 home nodes. A second run at about 1,100 atoms (a system of a twelfth
+of that density in a 360 Å cube) is reported and is not a target.
+
+The figure is the accepted updates divided by the clock cycles from the edge that accepts the first flit to the
+edge that accepts the end-of-step flit, both counted. A flit taken at each edge thus gives 4.0. The drain is not
+in it and is reported beside it. The reference model's queue model predicts 3.77 updates per cycle at these
+depths (3.67 with a window of 6, 3.40 with 4, and 2.50 with one-entry queues). That is a prediction, and the
+figure is not yet measured on the RTL.
+
+
+Latency
+=======
+
+Without contention or chaining, an update passes these registers. Edge 1 is the rising edge of ``clk`` that
+accepts the flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Where the update is
+   * - 1
+     - Ingress register.
+   * - 2
+     - Lane register, after the fan-out and the hash.
+   * - 3
+     - Bus pipeline register.
+   * - 4
+     - Merge window of its bank, after the queue and the arbiter.
+   * - 5
+     - SRAM read.
+   * - 6
+     - Adder output register.
+   * - 7
+     - SRAM write.
+
+Latency counts the cycles from the accepting edge to the edge at which the bank SRAM takes the write, so this
+schedule gives 6 cycles. The target is 7, which leaves one cycle for a registered queue stage in front of the
+window. The requirement is 10 at most. The latency run of the testbench measures it with the write probe of
+the SRAM model. The figure is not yet measured.
+
+
+Step end and drain
+==================
+
+A flit with the end-of-step bit closes the ingress until the drain has finished, because the next step's
+forces must not mix with this step's sums. The ingress closes on the edge that accepts that flit, and no later
+flit enters the step. The drain starts once all accepted updates have been retired.
+
+A 512-bit presence map, set when a record is allocated, lists the home nodes of the step. Each drain pass takes
+up to ``DRAIN_GROUP`` present nodes in ascending order. In a pass the banks walk their 256 entries in parallel.
+Each bank sends the records of the pass's nodes over the drain bus to the packer, and writes those entries
+empty. The
+drain bus carries one record per cycle, and a bank's walk stalls while the bus does not take its record.
+
+The packer holds one open flit per node of the pass in registers. A full flit is held until its node's next
+record arrives or the pass ends, so that the last flit to each node carries the last bit. At the end of the
+pass all open flits are flushed. Flits go into the staging SRAMs, which work as one 64-deep queue of 512-bit
+flits, each macro holding one half at the same address. Each macro is single-port, so the staging queue moves at
+most one flit every two cycles, counting writes and reads together. The drain has finished when the last flit of
+the last pass is in the staging queue. The ingress then reopens while the egress may still be sending.
+
+The egress reads the staging queue into its output registers and sends one flit per credit. Credits are loaded
+from CTRL.CREDIT_INIT while the core is in reset, so the router's buffer depth must be written there.
+
+Memory BIST start
+-----------------
+
+Because a BIST run writes the SRAMs, it may start only while the core holds nothing. On a start request the
+sequencer closes the ingress, waits until a flit taken just before shows in the pipeline's empty flags, and
+then checks that the core is idle. Idle means that nothing was taken since the last drain finished,
+the staging queue is empty and the egress holds no flit. If the core is idle, the run starts. Afterwards the
+banks are initialized and the staging pointers reset. Otherwise the request is refused and the sticky REFUSED
+bit is set. Because the ingress is closed before the check, a flit that arrives in the same cycle as the
+request cannot slip past it into SRAMs that the BIST owns.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - Everything but the register port and the TAP.
+   * - ``s_axi_aclk``
+     - ``s_axi_aclk``
+     - 2.222 ns
+     - AXI4-Lite slave and CTRL.
+   * - ``tck``
+     - ``tap_tck``
+     - 40 ns
+     - TAP.
+
+``s_axi_aclk`` is ``clk`` divided by two outside the block, with its rising edges aligned to every other rising
+edge of ``clk``. The constraints create it on its port with the same time origin as ``clk``, so paths between
+the two are timed as synchronous, and the register file reads the core counters directly over these paths.
+``tck`` is asynchronous to both. The isolation request and the BIST start request cross from ``tck`` into
+``clk``, and the BIST status crosses back, through ``fru_sync``. Each crossing starts at a single register of
+its source domain. The status bits cross one by one, and DONE rises at least one cycle after the last FAIL
+update. A capture that sees DONE therefore also sees the final FAIL bits.
+
+Resets
+------
+
+Each clock has its own active-low reset: ``rst_n``, ``s_axi_aresetn`` and ``tap_trst_n``. ``rst_n`` and
+``s_axi_aresetn`` each pass through ``fru_reset_sync``, two flops that sample the raw port as data and
+synchronize both the assertion and the release. Its output is the domain's active-high synchronous reset, and
+all registers of the domain reset from it. The handshake outputs of a domain (``ingress_ready``, and the AXI
+readies and valids) are register outputs held low while that reset is high. A port therefore closes on the clock
+edge at which its logic enters reset.
+
+An asynchronous assertion was rejected. It can drop ``ingress_ready`` inside the sender's setup window, so that
+some of the sender's flops see a transfer and others do not. It would also change core status while the live
+register port samples it over timed paths. Neither shows in clock-to-output timing or in RTL simulation. The cost
+of the synchronous scheme is that a flit accepted in the cycles before the port closes is lost with the rest of
+the in-flight state, which a sender must accept anyway for a reset.
+
+While ``scan_mode`` is high, each domain reset is taken straight from its port, so that the tester controls it.
+``tap_trst_n`` resets the TAP registers asynchronously, as IEEE 1149.1 requires, so that the instruction
+register is defined even with ``tap_tck`` stopped. The TAP registers and the reset synchronizer flops are not
+scanned. What a reset of one domain alone does is given in the interface (section *Resets*).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 28 34
+
+   * - Mode
+     - Constraints
+     - Clocks (ns)
+     - Held constant
+   * - func
+     - ``constraints/func.sdc``
+     - clk 1.111, s_axi_aclk 2.222, tck 40
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - shift
+     - ``constraints/shift.sdc``
+     - clk 10, s_axi_aclk 10, tck 40
+     - ``scan_mode`` 1, ``scan_en`` timed
+   * - capture
+     - ``constraints/capture.sdc``
+     - clk 1.111, s_axi_aclk 2.222, tck 40
+     - ``scan_mode`` 1, ``scan_en`` 0
+   * - bist
+     - ``constraints/bist.sdc``
+     - clk 1.111, s_axi_aclk 2.222, tck 40
+     - ``scan_mode`` 0, ``scan_en`` 0, BIST collars selected
+
+Capture runs at speed. The clock names and the uncertainties (33 ps for setup, 8 ps for hold) are the same
+in all modes. Timing is closed at SS (0.63 V, 100 °C) for setup and at FF for hold, with 5%
+on-chip variation on cells and nets and 10% on the SRAM macros, which have a typical view only.
+
+
+Test
+====
+
+Scan
+----
+
+Every register but those of the TAP and the reset synchronizers is a scan flop. The chains are stitched in
+placement order into 16 chains, balanced to within 2% of each other's length. A lockup latch (DLLx1) sits
+wherever a chain passes from one clock tree to another, the ``s_axi_aclk`` domain included. The clock gate takes
+``scan_en`` at its test enable. The TAP stays out of the chains so that it keeps working during scan. A shift
+simulation through all chains on the final netlist shows that shift works.
+
+Memory BIST
+-----------
+
+``fru_mbist`` runs March C- at speed on all ten macros at once, with solid all-0 and all-1 backgrounds. Each
+collar's mux gives the controller the macro pins while ``bist_sel`` is high. Each read is compared in the next
+cycle and a failing compare sets the macro's sticky fail bit. The 64-entry staging macros run their own address
+range in parallel with the banks and finish first. A BIST simulation on the final netlist shows that the run ends
+within 5,000 cycles with its result read through the TAP.
+
+Isolation
+---------
+
+The block is isolated while the TAP holds INTEST, MBIST_START or MBIST_STATUS, while a BIST run is in
+progress, or while ``scan_mode`` is high. The outputs are held at their reset values and the inputs are
+blocked, as the test shell of an embedded core does (*Computer-Aided Test Flow in Core-Based Design*, section
+II). On the input side this keeps a neighbor under test from disturbing the block, and on the output side it
+keeps the block's outputs from disturbing its neighbors (*System-Chip Test Strategies*, section 2, on core
+isolation by the peripheral access block).
+
+Three choices go beyond a plain test shell.
+
+* ``egress_credit`` is never blocked and is still counted. A credit reports space that the router freed for a
+  flit already sent, and is never sent again. A blocked credit would be lost for good, and with all credits
+  lost the egress would wait forever, the drain could not finish, and the ingress would stay closed.
+* The egress stops launching one cycle before its output gate closes, and its gate opens one cycle before it
+  launches again. A flit launched into a closed gate would use a credit that the router never sees.
+* MBIST_START and MBIST_STATUS isolate as well, and so does the BIST run itself. Loading MBIST_START would
+  otherwise open the ports, and during production test a neighbor under scan could drive ``ingress_valid``
+  high. The block would then take a flit, stop being idle and refuse the BIST.
+
+The isolation request from the TAP is a single ``tck`` register, synchronized into ``clk``. The egress uses it
+one cycle before the link port gates do, which gives the early stop. The register port applies the isolation
+inside its own slave on ``s_axi_aclk`` and holds a response that is due until the isolation ends. A gate on its
+outputs switched by a ``clk`` register could change between two ``s_axi_aclk`` edges and would leave no time
+in the 50% output budget.
+
+
+Ports
+=====
+
+The interface lists each port (section *Ports*). The ports are placed by interface, following the data
+flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Interface
+     - Edge
+     - Ports
+   * - Ingress
+     - west
+     - ``ingress_valid``, ``ingress_ready``, ``ingress_data[511:0]``
+   * - Egress
+     - east
+     - ``egress_valid``, ``egress_data[511:0]``, ``egress_credit``
+   * - AXI4-Lite
+     - south
+     - ``s_axi_aclk``, ``s_axi_aresetn``, ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+   * - TAP
+     - south
+     - ``tap_tck``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+   * - Scan
+     - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - Core clock and reset
+     - south, centre
+     - ``clk``, ``rst_n``
+
+
+Floorplan
+=========
+
+The outline is a rectangle at 1.5:1 with its long axis east-west. It is sized for 54% utilization, counted as
+the standard-cell area after placement (before the clock tree) plus the macro area, over the core area. Until RTL
+freeze it is sized from each synthesized netlist, and it is fixed at RTL freeze (see `Outline`_).
+
+The eight bank macros (16.72 by 84 µm, pins on one long edge on M4) stand in a row along the north edge as four
+mirrored pairs. Each pair faces a shared pin channel that holds both merge pipelines' SRAM-side logic. The lane
+buses run east-west in a band under the row. Ingress, fan-out and hash are at the west end. The two staging
+macros (33.25 by 46.8 µm) sit in the south-east with their pins toward the egress registers at the east edge,
+and the packer lies west of them. Registers, TAP, BIST and the south-edge pins share the south band.
+
+Signals use M1 to M7, and M8 and M9 carry the power mesh. The bumps are one array at a 50 µm pitch with VDD and
+VSS alternating. Each bump feeds the mesh over its pad footprint with M9 straps under it, and the grid reaches
+the M4 supply pins of all macros. The mesh is sized from an early power estimate.
+
+
+Budgets
+=======
+
+None of these figures is measured yet. Each is the target, and the last column names the run that will measure
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Target
+     - Measured by
+   * - Cells
+     - about 50,000 (estimate)
+     - Sign-off size check and the placed cell count.
+   * - Sustained throughput
+     - 3.4 updates per cycle or more
+     - Testbench workload run (``updates_per_cycle``).
+   * - Latency, port to bank write
+     - 7 cycles, 10 at most
+     - Testbench latency run (``latency_cycles``).
+   * - Memory BIST
+     - about 2,600 cycles, 5,000 at most
+     - Testbench BIST run (``bist_cycles``) and the BIST simulation on the final netlist.
+   * - Drain
+     - reported, about 1,250 cycles
+     - Testbench workload run (``drain_cycles``).
+   * - Static IR drop
+     - 2.4% at workload power
+     - Sign-off IR drop at SS with the SRAMs at 4.0 and 3.0 mW.
+   * - SLVT cells
+     - 25% at most
+     - The project's SLVT share script.
+   * - Timing
+     - no violation in any mode, setup at SS and hold at FF
+     - Sign-off timing with extracted parasitics.
+   * - Outline
+     - 1.5:1, 54% utilization
+     - The project's layout check.
+
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The macros take 14,348 µm²: eight bank macros at 16.72 by 84 µm (1,404.5 µm² each) and two staging macros at
+33.25 by 46.8 µm (1,556.1 µm² each). The cell area follows mostly from the registers that the parameters fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Unit
+     - Registers
+     - Flip-flops
+   * - Ingress
+     - input register and two-entry skid buffer
+     - about 1,540
+   * - Fan-out
+     - four lane FIFOs of two entries of 132 bits
+     - about 1,060
+   * - Crossbar
+     - four bus registers of 132 bits, 64 queue entries of 128 bits
+     - about 8,720
+   * - Banks
+     - 64 window entries of 129 bits, eight pipelines of about 500
+     - about 12,260
+   * - Drain and packer
+     - eight open flits of 484 bits, presence map, drain bus, staging write register
+     - about 5,100
+   * - Egress
+     - output and read registers
+     - about 1,030
+   * - Registers, counters, TAP, BIST
+     - 27 counters of 32 bits and control
+     - about 1,200
+   * - Total
+     -
+     - about 31,000
+
+At 0.36 µm² per scan flop (SDFHx1) the registers alone take about 11,300 µm². With about as many logic cells at
+about 0.1 µm² each, the cells come to about 14,400 µm² and about 62,000 cells. This is an estimate from the
+parameters and is well above the earlier figure of 9,000 µm², which counted about 16,000 flops. The core area is
+
+.. math::
+
+   A = \frac{A_{cells} + A_{macros}}{0.54} = \frac{14{,}400 + 14{,}348}{0.54} \approx 53{,}200\ \mu m^2
+
+and at 1.5:1 this gives a core of about 283 by 188 µm. With 9,000 µm² of cells it would be about 255 by
+170 µm. The first synthesis gives the real cell area, and the outline is fixed from it at RTL freeze.
+
+The bank row is 134 µm of macro width plus four pin channels, and its 84 µm height leaves about 100 µm of the
+core height for the lane band, the staging macros (46.8 µm) and the south band. The west and east edges each
+carry 514 signal pins over about 188 µm, about 0.37 µm per pin, which is several M4 tracks (48 nm pitch) per
+pin.
+
+Pipeline timing
+---------------
+
+The per-edge schedule is the table in `Latency`_. The cycle from edge 5 to edge 6 holds the SRAM clock-to-output
+(218 ps typical, 240 ps with the 10% derate, an estimate from the typical-only model), the ID compare, the
+forwarding mux and a 32-bit saturating adder, which is about one cycle of logic at SS. The write data is
+registered at edge 6 so that the SRAM input setup of 50 ps needs no logic in front of it.
+
+Memory BIST time
+----------------
+
+March C- has six elements, up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), which make ten
+operations per address. A single-port macro does one operation per cycle, so a 256-entry bank macro takes 2,560
+cycles and a 64-entry staging macro 640 cycles in parallel. The start request crosses into ``clk`` in two or three
+cycles, the sequencer's close and idle check take a few more, and the last compare takes one. A run is about
+2,570 cycles from the request to DONE, which the plan rounds to 2,600.
+
+The testbench figure ``bist_cycles`` counts ``clk`` cycles from the rising edge of ``tap_tck`` that leaves
+Update-IR with MBIST_START to the Capture-DR of MBIST_STATUS that first shows DONE. Beyond the run, it holds
+the crossing of DONE into ``tck`` (two TCK periods, 72 cycles) and at most one status scan of 20 TCK periods
+(720 cycles), because a scan loop from Capture-DR through 16 shifts, Exit1-DR, Update-DR and Select-DR-Scan back
+to Capture-DR takes 20 periods. This adds up to at most about 3,400 cycles, against the limit of 5,000.
+
+Drain time
+----------
+
+The DHFR workload has 332 records from 27 home nodes, which groups of eight nodes cover in four passes. Each pass
+walks 256 entries in each bank, one cycle per entry and one more for each record that is read out and cleared, about
+ten per bank and pass. The drain bus moves 332 records and the staging queue 93 flits at two cycles each, both well
+inside the walk. Four passes therefore take about 4 x 270 cycles plus the flush at each pass end. The reference
+model gives 1,242 cycles, against 1,998 with groups of four, which is why ``DRAIN_GROUP`` is 8. The cost is eight
+open flits of 484 bits in clock-gated registers.
+
+East edge
+---------
+
+The router arbitrates on the egress signals in the cycle in which they arrive, so the egress and credit ports
+are allowed 722 ps outside the block. Inside, this leaves
+
+.. math::
+
+   1{,}111 - 722 = 389\ ps
+
+and 356 ps after the 33 ps setup uncertainty. On the output side that time covers the offset of the port
+register's clock from the mean arrival, its clock-to-output, the isolation AND gate and the wire to the pin. On
+the credit side it covers the input buffer, the wire and the register's setup. Both sides leave no room for
+logic, so the egress outputs come straight from registers at the east edge through the isolation gate, and the
+credit goes straight into a register. The ingress has 1,111 - 500 - 33 = 578 ps inside, which its input register
+and ``ingress_ready`` register at the west edge meet with room to spare.
+
+``tap_tdo`` is launched on the rising edge of ``tck``. A falling-edge launch at 20 ns, against a 20 ns output
+delay to the next rising edge, would leave no time at all, and the chip top re-times the signal instead.
+
+SRAM hold
+---------
+
+Each bank macro has a 50 ps hold time on 138 inputs (chip enable, write enable, 8 address bits and 128 data bits),
+and each staging macro on 264. This is an estimate from the typical-only model. With the 8 ps hold uncertainty,
+the data must stay 58 ps after the macro's clock edge. The macro clock pins are therefore reached about 50 ps
+earlier by the clock tree than the registers that drive them. The hold check at FF then needs only 8 ps from the
+register's clock-to-output and wire. No chain of hold buffers is then needed in front of each input.
+
+The offset moves 50 ps from the input path to the read path. The input path loses it, which it can afford,
+because the macro inputs come straight from registers and have about 1,111 - 33 - 50 - 50 = 978 ps for
+clock-to-output and wire. The read path gains it, which helps the tight compare and add stage after the SRAM.
+The hold at FF after the clock tree is checked by sign-off.
+
+IR drop
+-------
+
+The requirement limits the static IR drop to 3% per rail at 1.25 times the power of the sustained workload.
+Static drop is linear in the load current, so at the workload's own power the limit is
+
+.. math::
+
+   3\% / 1.25 = 2.4\%
+
+and sign-off checks that figure at SS, with the SRAMs at the required 4.0 mW per bank macro and 3.0 mW per staging
+macro (38 mW in all). The block is fed from bumps directly above it, with no chip-level grid in between, and
+therefore takes the whole limit. At a 50 µm pitch about fifteen bumps lie over the block, seven or eight per rail,
+which is why each bump feeds the mesh over its whole footprint. The mesh is sized from an early power estimate, and
+the drop is not yet measured.
