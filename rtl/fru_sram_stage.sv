@@ -1,0 +1,37 @@
+// Staging SRAM with BIST collar
+
+module fru_sram_stage (
+  input  logic         clk,
+  input  logic         bist_sel,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic [255:0] bist_wdata,
+  output logic [255:0] rdata
+);
+
+  logic         ram_ce;
+  logic         ram_we;
+  logic [5:0]   ram_addr;
+  logic [255:0] ram_wdata;
+
+  // Select the BIST controller's pins under test
+  assign ram_ce = bist_sel ? bist_ce : ce;
+  assign ram_we = bist_sel ? bist_we : we;
+  assign ram_addr = bist_sel ? bist_addr : addr;
+  assign ram_wdata = bist_sel ? bist_wdata : wdata;
+
+  fakeram7_64x256 u_ram (
+    .clk(clk),
+    .ce_in(ram_ce),
+    .we_in(ram_we),
+    .addr_in(ram_addr),
+    .wd_in(ram_wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// Bank SRAM model
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  // Read the old word on every access, write plainly
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        // Count with blocking updates, because all eight banks can write on one edge
+        /* verilator lint_off BLKSEQ */
+        fru_sram_probe_pkg::bank_writes = fru_sram_probe_pkg::bank_writes + 1;
+        fru_sram_probe_pkg::last_bank_write_time = $time;
+        fru_sram_probe_pkg::last_bank_write_data = wd_in;
+        /* verilator lint_on BLKSEQ */
+      end
+    end
+  end
+
+endmodule
