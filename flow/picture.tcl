@@ -1,0 +1,13 @@
+# Picture of a stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(DEF)
+
+# Hide the supply mesh so that the cells show
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

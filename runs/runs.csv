@@ -1,0 +1,8 @@
+run,stage,rtl,components,std_area_um2,utilization_pct,wns_func_ps,tns_func_ps,wns_capture_ps,wns_bist_ps,wns_shift_ps,hold_ps,overflow,drc,result
+p1,place,first lint-clean RTL,,31617,55.69,-106.4,-816.5,,,-343.2,not timed,not routed,not routed,outline too small; placed timing read without routing layers
+p2,place,isolation copies on the egress,245106,31478,54.15,-108.7,-550.4,-107.8,-108.7,2959.3,not timed,not routed,not routed,step counter misses setup
+p3,place,same,245848,31648,54.36,71.7,0.0,71.7,71.7,2959.3,not timed,not routed,not routed,setup met after repair; one tie cell per scan input
+p4,place,same,206588,29911,52.95,51.5,0.0,51.5,51.5,3225.7,not timed,not routed,not routed,ties kept; outline now too large
+p5,place,same,205264,29806,53.87,80.2,0.0,81.4,80.2,3457.4,not timed,not routed,not routed,all layout checks pass
+p6,place,RTL of 18:00 (make ci-flow),203630,29677,53.73,77.9,0.0,77.9,77.9,3379.1,not timed,not routed,not routed,ci-flow passes; equivalent to the RTL (e1)
+p7,place,RTL of 18:50 (bank edits; make ci-flow),196675,28821,53.82,41.6,0.0,41.6,41.6,3301.8,not timed,not routed,not routed,ci-flow passes in 4.5 min; equivalent to the RTL
