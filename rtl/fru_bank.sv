@@ -45,27 +45,21 @@ module fru_bank
   output logic                               saturated_flag
 );
 
-  localparam int COUNT_W = 8;
-
   logic               issue_valid;
   logic               issue_take;
   logic [ID_W-1:0]    issue_id;
   logic [SUMS_W-1:0]  issue_sums;
-  logic [2:0]         issue_saturated;
-  logic [COUNT_W-1:0] issue_count;
   logic [INDEX_W-1:0] issue_index;
   logic               window_empty;
   logic               window_arrival;
   logic               window_sat_event;
   logic               pipe_empty;
-  logic [COUNT_W-1:0] collision_count;
-  logic [COUNT_W-1:0] drop_count;
+  logic               collision;
+  logic               drop;
   logic               pipe_sat_event;
 
   // Merge window
-  fru_bank_window #(
-    .COUNT_W (COUNT_W)
-  ) u_window (
+  fru_bank_window u_window (
     .clk             (clk),
     .rst             (rst),
     .hold            (init_busy | drain_busy),
@@ -78,8 +72,6 @@ module fru_bank
     .issue_take      (issue_take),
     .issue_id        (issue_id),
     .issue_sums      (issue_sums),
-    .issue_saturated (issue_saturated),
-    .issue_count     (issue_count),
     .issue_index     (issue_index),
     .empty           (window_empty),
     .arrival         (window_arrival),
@@ -87,17 +79,13 @@ module fru_bank
   );
 
   // SRAM pipeline
-  fru_bank_pipe #(
-    .COUNT_W (COUNT_W)
-  ) u_pipe (
+  fru_bank_pipe u_pipe (
     .clk              (clk),
     .rst              (rst),
     .issue_valid      (issue_valid),
     .issue_take       (issue_take),
     .issue_id         (issue_id),
     .issue_sums       (issue_sums),
-    .issue_saturated  (issue_saturated),
-    .issue_count      (issue_count),
     .issue_index      (issue_index),
     .window_quiet     (window_empty & ~window_arrival),
     .bypass_ready     (bypass_ready),
@@ -123,8 +111,8 @@ module fru_bank
     .rec_node         (rec_node),
     .alloc_valid      (alloc_valid),
     .alloc_node       (alloc_node),
-    .collision_count  (collision_count),
-    .drop_count       (drop_count),
+    .collision        (collision),
+    .drop             (drop),
     .saturation_event (pipe_sat_event),
     .empty            (pipe_empty)
   );
@@ -132,18 +120,36 @@ module fru_bank
   assign empty = window_empty & pipe_empty;
 
   // Counters and sticky flags
+  fru_bank_counter u_collisions (
+    .clk   (clk),
+    .rst   (rst),
+    .clear (clear),
+    .step  ({1'b0, collision}),
+    .count (collisions)
+  );
+
+  fru_bank_counter u_dropped (
+    .clk   (clk),
+    .rst   (rst),
+    .clear (clear),
+    .step  ({1'b0, drop}),
+    .count (dropped)
+  );
+
+  fru_bank_counter u_saturations (
+    .clk   (clk),
+    .rst   (rst),
+    .clear (clear),
+    .step  (2'(window_sat_event) + 2'(pipe_sat_event)),
+    .count (saturations)
+  );
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      collisions <= '0;
-      dropped <= '0;
-      saturations <= '0;
       overflow_flag <= 1'b0;
       saturated_flag <= 1'b0;
     end else begin
-      collisions <= collisions + 32'(collision_count);
-      dropped <= dropped + 32'(drop_count);
-      saturations <= saturations + 32'(window_sat_event) + 32'(pipe_sat_event);
-      overflow_flag <= overflow_flag | (drop_count != '0);
+      overflow_flag <= overflow_flag | drop;
       saturated_flag <= saturated_flag | window_sat_event | pipe_sat_event;
     end
   end

@@ -2,9 +2,6 @@
 
 module fru_bank_pipe
   import fru_pkg::*;
-#(
-  parameter int COUNT_W = 8
-)
 (
   input  logic                               clk,
   input  logic                               rst,
@@ -12,8 +9,6 @@ module fru_bank_pipe
   output logic                               issue_take,
   input  logic [ID_W-1:0]                    issue_id,
   input  logic [SUMS_W-1:0]                  issue_sums,
-  input  logic [2:0]                         issue_saturated,
-  input  logic [COUNT_W-1:0]                 issue_count,
   input  logic [INDEX_W-1:0]                 issue_index,
   input  logic                               window_quiet,
   output logic                               bypass_ready,
@@ -39,8 +34,8 @@ module fru_bank_pipe
   output logic [NODE_W-1:0]                  rec_node,
   output logic                               alloc_valid,
   output logic [NODE_W-1:0]                  alloc_node,
-  output logic [COUNT_W-1:0]                 collision_count,
-  output logic [COUNT_W-1:0]                 drop_count,
+  output logic                               collision,
+  output logic                               drop,
   output logic                               saturation_event,
   output logic                               empty
 );
@@ -56,8 +51,6 @@ module fru_bank_pipe
   // Request stage: the SRAM input register plus what travels with a read
   logic               q_valid;
   logic               q_drain;
-  logic [2:0]         q_saturated;
-  logic [COUNT_W-1:0] q_count;
   logic               q_primary;
 
   // Compare stage: read data is valid in this cycle
@@ -66,8 +59,6 @@ module fru_bank_pipe
   logic [INDEX_W-1:0] c_addr;
   logic [ID_W-1:0]    c_id;
   logic [SUMS_W-1:0]  c_force;
-  logic [2:0]         c_saturated;
-  logic [COUNT_W-1:0] c_count;
   logic               c_primary;
 
   // Add stage
@@ -76,8 +67,6 @@ module fru_bank_pipe
   logic [INDEX_W-1:0]  a_addr;
   logic [ID_W-1:0]     a_id;
   logic [SUMS_W-1:0]   a_force;
-  logic [2:0]          a_saturated;
-  logic [COUNT_W-1:0]  a_count;
   logic                a_primary;
   logic [RECORD_W-1:0] a_record;
   logic                a_hit;
@@ -111,6 +100,7 @@ module fru_bank_pipe
 
   logic [UPDATE_W-1:0]      buffer [BUFFER_DEPTH];
   logic [BUFFER_FILL_W-1:0] buffer_fill;
+  logic                     buffer_load;
   logic                     buffer_push;
   logic                     buffer_pop;
 
@@ -133,21 +123,20 @@ module fru_bank_pipe
   logic                forward_request;
   logic [RECORD_W-1:0] record;
   logic                group_match;
+  logic                drain_take;
 
   assign free_full = free_offset[FREE_W-1];
   assign free_addr = INDEX_W'(PRIMARY_ENTRIES) + INDEX_W'(free_offset);
 
-  // Sum the record and the update; a clamp reached in the window absorbs like one in the record
+  // Add the update or merged sum into the record
   for (genvar component = 0; component < 3; component++) begin : g_add
     logic [FORCE_W-1:0] stored;
     logic [FORCE_W-1:0] addend;
-    logic               stored_clamp;
 
     assign stored = a_record[component*FORCE_W +: FORCE_W];
     assign addend = a_force[component*FORCE_W +: FORCE_W];
-    assign stored_clamp = (stored == CLAMP_POS) | (stored == CLAMP_NEG);
-    assign add_sums[component*FORCE_W +: FORCE_W] = (a_saturated[component] & ~stored_clamp) ? addend : sat_add(stored, addend);
-    assign add_event[component] = a_saturated[component] ? stored_clamp : sat_event(stored, addend);
+    assign add_sums[component*FORCE_W +: FORCE_W] = sat_add(stored, addend);
+    assign add_event[component] = sat_event(stored, addend);
   end
 
   // Outcome of the add stage
@@ -176,7 +165,8 @@ module fru_bank_pipe
   assign side_write = ~init_write & ~a_action & side_any;
   assign drain_read = ~init_write & ~a_action & ~side_any & drain_walking & drain_room;
   assign bypass_read = ~init_write & ~a_action & ~side_any & ~drain_walking & bypass_valid & bypass_ready;
-  assign issue_take = ~init_write & ~a_action & ~side_any & ~drain_walking & ~bypass_read & issue_valid;
+  // A bypass comes only while the window is empty, so the window's issue does not wait for it
+  assign issue_take = ~init_write & ~a_action & ~side_any & ~drain_walking & issue_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,8 +191,6 @@ module fru_bank_pipe
       sram_addr <= a_record[RECORD_W-1:RECORD_PTR_LSB];
       sram_wdata <= {{PTR_W{1'b0}}, a_id, a_force};
       q_drain <= 1'b0;
-      q_saturated <= a_saturated;
-      q_count <= a_count;
       q_primary <= 1'b0;
     end else if (side_write) begin
       sram_addr <= side_write_addr;
@@ -214,15 +202,11 @@ module fru_bank_pipe
       sram_addr <= bypass_index;
       sram_wdata <= {{PTR_W{1'b0}}, bypass_id, bypass_force};
       q_drain <= 1'b0;
-      q_saturated <= '0;
-      q_count <= COUNT_W'(1);
       q_primary <= 1'b1;
     end else if (issue_take) begin
       sram_addr <= issue_index;
       sram_wdata <= {{PTR_W{1'b0}}, issue_id, issue_sums};
       q_drain <= 1'b0;
-      q_saturated <= issue_saturated;
-      q_count <= issue_count;
       q_primary <= 1'b1;
     end
   end
@@ -241,8 +225,6 @@ module fru_bank_pipe
     c_addr <= sram_addr;
     c_id <= sram_wdata[RECORD_ID_LSB +: ID_W];
     c_force <= sram_wdata[SUMS_W-1:0];
-    c_saturated <= q_saturated;
-    c_count <= q_count;
     c_primary <= q_primary;
   end
 
@@ -274,12 +256,16 @@ module fru_bank_pipe
   end
 
   // Home node of the record in the drain group
+  // A drain read takes the SRAM data without forwarding: the walk starts with no write pending, and its own
+  // clearing writes go to entries it has already passed.
   always_comb begin
     group_match = 1'b0;
     for (int node = 0; node < DRAIN_GROUP; node++) begin
-      group_match = group_match | (drain_node_valid[node] & (drain_nodes[node] == record[RECORD_ID_LSB+LOCAL_W +: NODE_W]));
+      group_match = group_match | (drain_node_valid[node] & (drain_nodes[node] == sram_rdata[RECORD_ID_LSB+LOCAL_W +: NODE_W]));
     end
   end
+
+  assign drain_take = group_match & (sram_rdata[RECORD_ID_LSB +: ID_W] != EMPTY_ID);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,14 +280,12 @@ module fru_bank_pipe
     a_addr <= c_addr;
     a_id <= c_id;
     a_force <= c_force;
-    a_saturated <= c_saturated;
-    a_count <= c_count;
     a_primary <= c_primary;
     a_record <= record;
     a_hit <= (record[RECORD_ID_LSB +: ID_W] == c_id);
     a_empty <= (record[RECORD_ID_LSB +: ID_W] == EMPTY_ID);
     a_ptr_zero <= (record[RECORD_W-1:RECORD_PTR_LSB] == '0);
-    a_match <= group_match & (record[RECORD_ID_LSB +: ID_W] != EMPTY_ID);
+    a_match <= drain_take;
   end
 
   // Overflow writes: allocate on a link, write in the next free slot
@@ -401,7 +385,10 @@ module fru_bank_pipe
   end
 
   // Record buffer toward the drain bus
-  assign buffer_push = c_valid & c_drain & group_match & (record[RECORD_ID_LSB +: ID_W] != EMPTY_ID);
+  // Load every drain read into the next free place, and count it only when it matches, so that the
+  // group compare does not gate 120 load enables.
+  assign buffer_load = c_valid & c_drain;
+  assign buffer_push = buffer_load & drain_take;
   assign buffer_pop = rec_valid & rec_ready;
   assign rec_valid = (buffer_fill != '0);
   assign rec_data = {1'b1, buffer[0]};
@@ -421,8 +408,8 @@ module fru_bank_pipe
 
   for (genvar position = 0; position < BUFFER_DEPTH; position++) begin : g_buffer
     always_ff @(posedge clk) begin
-      if (buffer_push && buffer_fill - BUFFER_FILL_W'(buffer_pop) == BUFFER_FILL_W'(position)) begin
-        buffer[position] <= record[UPDATE_W-1:0];
+      if (buffer_load && buffer_fill - BUFFER_FILL_W'(buffer_pop) == BUFFER_FILL_W'(position)) begin
+        buffer[position] <= sram_rdata[UPDATE_W-1:0];
       end else if (buffer_pop && position + 1 < BUFFER_DEPTH) begin
         buffer[position] <= buffer[(position + 1) % BUFFER_DEPTH];
       end
@@ -444,13 +431,13 @@ module fru_bank_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_valid <= 1'b0;
-      collision_count <= '0;
-      drop_count <= '0;
+      collision <= 1'b0;
+      drop <= 1'b0;
       saturation_event <= 1'b0;
     end else begin
       alloc_valid <= a_valid & ~a_drain & ((a_empty & ~a_hit) | a_link);
-      collision_count <= (a_valid && !a_drain && a_primary && a_other) ? a_count : '0;
-      drop_count <= a_drop ? a_count : '0;
+      collision <= a_valid & ~a_drain & a_primary & a_other;
+      drop <= a_drop;
       saturation_event <= a_valid & ~a_drain & a_claim & (|add_event);
     end
   end
@@ -466,6 +453,8 @@ module fru_bank_pipe
     if (!rst) begin
       assert (!(bypass_valid && bypass_ready) || bypass_read)
         else $error("fru_bank_pipe: bypass update refused");
+      assert (!(bypass_read && issue_take))
+        else $error("fru_bank_pipe: bypass and window issue in one cycle");
       assert (!a_link || side_slot != '0)
         else $error("fru_bank_pipe: no room for an overflow write");
       assert (!a_write || (side_forward_hits_write == '0))
@@ -474,7 +463,7 @@ module fru_bank_pipe
         else $error("fru_bank_pipe: chain pointer %0d into the primary region", a_record[RECORD_W-1:RECORD_PTR_LSB]);
       assert (!(init_start || drain_start) || (!q_valid && !c_valid && !a_valid && !side_any && !drain_busy && !init_busy))
         else $error("fru_bank_pipe: init or drain started while busy");
-      assert (!buffer_push || buffer_fill < BUFFER_FILL_W'(BUFFER_DEPTH) || buffer_pop)
+      assert (!buffer_load || buffer_fill < BUFFER_FILL_W'(BUFFER_DEPTH) || buffer_pop)
         else $error("fru_bank_pipe: record buffer overflows");
     end
   end

@@ -2,9 +2,6 @@
 
 module fru_bank_window
   import fru_pkg::*;
-#(
-  parameter int COUNT_W = 8
-)
 (
   input  logic               clk,
   input  logic               rst,
@@ -18,8 +15,6 @@ module fru_bank_window
   input  logic               issue_take,
   output logic [ID_W-1:0]    issue_id,
   output logic [SUMS_W-1:0]  issue_sums,
-  output logic [2:0]         issue_saturated,
-  output logic [COUNT_W-1:0] issue_count,
   output logic [INDEX_W-1:0] issue_index,
   output logic               empty,
   output logic               arrival,
@@ -29,92 +24,89 @@ module fru_bank_window
   localparam int DEPTH = WINDOW_DEPTH;
   localparam int POINTER_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int FILL_W = $clog2(DEPTH + 1);
-  localparam logic [COUNT_W-1:0] MERGE_LIMIT = {COUNT_W{1'b1}} - 1'b1;
 
   // Arrival register
   logic               arrival_valid;
   logic [ID_W-1:0]    arrival_id;
   logic [SUMS_W-1:0]  arrival_force;
   logic [INDEX_W-1:0] arrival_index;
-  logic [DEPTH-1:0]   arrival_hit;
+
+  // Merge register: the arrival with its compare result and the sums it adds to
+  logic               merge_valid;
+  logic [ID_W-1:0]    merge_id;
+  logic [SUMS_W-1:0]  merge_force;
+  logic [INDEX_W-1:0] merge_index;
+  logic [DEPTH-1:0]   merge_hit;
+  logic [SUMS_W-1:0]  merge_base;
+  logic               merge_use_last;
+  logic [SUMS_W-1:0]  last_sums;
 
   // Window entries, allocated at the tail and issued from the head
-  logic [DEPTH-1:0]               entry_valid;
-  logic [ID_W-1:0]                entry_id [DEPTH];
-  logic [INDEX_W-1:0]             entry_index [DEPTH];
-  logic [SUMS_W-1:0]              entry_sums [DEPTH];
-  logic [2:0]                     entry_saturated [DEPTH];
-  logic [COUNT_W-1:0]             entry_count [DEPTH];
-  logic [POINTER_W-1:0]           head;
-  logic [POINTER_W-1:0]           tail;
-  logic [FILL_W-1:0]              fill;
+  logic [DEPTH-1:0]     entry_valid;
+  logic [ID_W-1:0]      entry_id [DEPTH];
+  logic [INDEX_W-1:0]   entry_index [DEPTH];
+  logic [SUMS_W-1:0]    entry_sums [DEPTH];
+  logic [POINTER_W-1:0] head;
+  logic [POINTER_W-1:0] tail;
+  logic [FILL_W-1:0]    fill;
 
   logic               window_empty;
   logic               window_full;
-  logic               merge;
+  logic               merging;
   logic               head_blocked;
   logic               head_issue;
   logic               direct_issue;
   logic               allocate;
-  logic               arrival_leaves;
+  logic               merge_leaves;
+  logic               arrival_moves;
   logic               in_fire;
+  logic [DEPTH-1:0]   leaving;
   logic [DEPTH-1:0]   match;
-  logic [DEPTH-1:0]   hit_next;
   logic [DEPTH-1:0]   tail_onehot;
-  logic [SUMS_W-1:0]  merge_base;
+  logic [DEPTH-1:0]   hit_next;
+  logic [SUMS_W-1:0]  base_next;
+  logic               use_last_next;
+  logic [SUMS_W-1:0]  base;
   logic [SUMS_W-1:0]  merge_sums;
   logic [2:0]         merge_event;
 
   assign window_empty = (fill == '0);
   assign window_full = (fill == FILL_W'(DEPTH));
 
-  // Decide what the arrival does this cycle
-  assign merge = arrival_valid & (|arrival_hit);
-  assign head_blocked = merge & arrival_hit[head];
-  assign issue_valid = window_empty ? (arrival_valid & ~merge) : (entry_valid[head] & ~head_blocked);
+  // Decide what the update in the merge register does this cycle
+  assign merging = merge_valid & (|merge_hit);
+  assign head_blocked = merging & merge_hit[head];
+  assign issue_valid = window_empty ? (merge_valid & ~merging) : (entry_valid[head] & ~head_blocked);
   assign head_issue = issue_take & ~window_empty;
   assign direct_issue = issue_take & window_empty;
-  assign allocate = arrival_valid & ~merge & ~direct_issue & (~window_full | head_issue);
-  assign arrival_leaves = merge | direct_issue | allocate;
-  assign in_ready = ~hold & (~arrival_valid | arrival_leaves);
+  assign allocate = merge_valid & ~merging & ~direct_issue & (~window_full | head_issue);
+  assign merge_leaves = merging | direct_issue | allocate;
+  assign arrival_moves = arrival_valid & (~merge_valid | merge_leaves);
+  assign in_ready = ~hold & (~arrival_valid | arrival_moves);
   assign in_fire = in_valid & in_ready;
-  assign empty = ~arrival_valid & window_empty;
+  assign empty = ~arrival_valid & ~merge_valid & window_empty;
   assign arrival = in_fire;
 
-  // Issue from the head, or straight from the arrival when the window is empty
+  // Issue from the head, or straight from the merge register when the window is empty
   always_comb begin
     if (window_empty) begin
-      issue_id = arrival_id;
-      issue_sums = arrival_force;
-      issue_saturated = '0;
-      issue_count = COUNT_W'(1);
-      issue_index = arrival_index;
+      issue_id = merge_id;
+      issue_sums = merge_force;
+      issue_index = merge_index;
     end else begin
       issue_id = entry_id[head];
       issue_sums = entry_sums[head];
-      issue_saturated = entry_saturated[head];
-      issue_count = entry_count[head];
       issue_index = entry_index[head];
     end
   end
 
-  // Compare the offered update with the entries that stay
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
-    logic leaving;
-    assign leaving = head_issue & (head == POINTER_W'(entry));
-    assign match[entry] = entry_valid[entry] & ~leaving & (entry_id[entry] == in_id) & (entry_count[entry] < MERGE_LIMIT);
-    assign tail_onehot[entry] = (tail == POINTER_W'(entry));
-  end
-
-  // An update right behind a new atom's arrival merges into the entry that arrival takes
-  assign hit_next = (allocate && arrival_id == in_id) ? tail_onehot : match;
-
+  // Arrival register
   always_ff @(posedge clk) begin
     if (rst) begin
       arrival_valid <= 1'b0;
     end else if (in_fire) begin
       arrival_valid <= 1'b1;
-    end else if (arrival_leaves) begin
+    end else if (arrival_moves) begin
       arrival_valid <= 1'b0;
     end
   end
@@ -124,67 +116,105 @@ module fru_bank_window
       arrival_id <= in_id;
       arrival_force <= in_force;
       arrival_index <= in_index;
-      arrival_hit <= hit_next;
     end
   end
 
-  // Add the arrival into its entry
+  // Compare the arrival with the entries that stay
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign leaving[entry] = head_issue & (head == POINTER_W'(entry));
+    assign match[entry] = entry_valid[entry] & ~leaving[entry] & (entry_id[entry] == arrival_id);
+    assign tail_onehot[entry] = (tail == POINTER_W'(entry));
+  end
+
+  // An arrival right behind a new atom's update merges into the entry that update takes
+  assign hit_next = (allocate && merge_id == arrival_id) ? tail_onehot : match;
+
+  // Select the sums to add to now, so that the merge cycle holds only the adder. An entry that takes the
+  // update ahead at this edge passes on that update's force. An entry that the update ahead merges into
+  // passes on the adder result through last_sums.
+  assign use_last_next = merging & ((merge_hit & match) != '0);
+
   always_comb begin
-    merge_base = '0;
+    base_next = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      merge_base = merge_base | ({SUMS_W{arrival_hit[entry]}} & entry_sums[entry]);
+      if (allocate && tail_onehot[entry]) begin
+        base_next = base_next | ({SUMS_W{hit_next[entry]}} & merge_force);
+      end else begin
+        base_next = base_next | ({SUMS_W{hit_next[entry]}} & entry_sums[entry]);
+      end
     end
   end
+
+  // Merge register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+    end else if (arrival_moves) begin
+      merge_valid <= 1'b1;
+    end else if (merge_leaves) begin
+      merge_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_moves) begin
+      merge_id <= arrival_id;
+      merge_force <= arrival_force;
+      merge_index <= arrival_index;
+      merge_hit <= hit_next;
+      merge_base <= base_next;
+      merge_use_last <= use_last_next;
+    end
+  end
+
+  // Add the update into its entry
+  assign base = merge_use_last ? last_sums : merge_base;
 
   for (genvar component = 0; component < 3; component++) begin : g_merge
-    logic [FORCE_W-1:0] base;
+    logic [FORCE_W-1:0] held;
     logic [FORCE_W-1:0] force_value;
 
-    assign base = merge_base[component*FORCE_W +: FORCE_W];
-    assign force_value = arrival_force[component*FORCE_W +: FORCE_W];
-    assign merge_sums[component*FORCE_W +: FORCE_W] = sat_add(base, force_value);
-    assign merge_event[component] = sat_event(base, force_value);
+    assign held = base[component*FORCE_W +: FORCE_W];
+    assign force_value = merge_force[component*FORCE_W +: FORCE_W];
+    assign merge_sums[component*FORCE_W +: FORCE_W] = sat_add(held, force_value);
+    assign merge_event[component] = sat_event(held, force_value);
+  end
+
+  always_ff @(posedge clk) begin
+    last_sums <= merge_sums;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       saturation_event <= 1'b0;
     end else begin
-      saturation_event <= merge & (|merge_event);
+      saturation_event <= merging & (|merge_event);
     end
   end
 
   // Entry updates
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic merge_here;
     logic allocate_here;
-    logic issue_here;
 
-    assign merge_here = merge & arrival_hit[entry];
     assign allocate_here = allocate & tail_onehot[entry];
-    assign issue_here = head_issue & (head == POINTER_W'(entry));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid[entry] <= 1'b0;
       end else if (allocate_here) begin
         entry_valid[entry] <= 1'b1;
-      end else if (issue_here) begin
+      end else if (leaving[entry]) begin
         entry_valid[entry] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (allocate_here) begin
-        entry_id[entry] <= arrival_id;
-        entry_index[entry] <= arrival_index;
-        entry_sums[entry] <= arrival_force;
-        entry_saturated[entry] <= '0;
-        entry_count[entry] <= COUNT_W'(1);
-      end else if (merge_here) begin
+        entry_id[entry] <= merge_id;
+        entry_index[entry] <= merge_index;
+        entry_sums[entry] <= merge_force;
+      end else if (merging && merge_hit[entry]) begin
         entry_sums[entry] <= merge_sums;
-        entry_saturated[entry] <= entry_saturated[entry] | merge_event;
-        entry_count[entry] <= entry_count[entry] + 1'b1;
       end
     end
   end
@@ -213,13 +243,13 @@ module fru_bank_window
   // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ($onehot0(arrival_hit) || !arrival_valid)
-        else $error("fru_bank_window: arrival hits several entries");
-      assert (!merge || (entry_valid & arrival_hit) == arrival_hit)
+      assert ($onehot0(merge_hit) || !merge_valid)
+        else $error("fru_bank_window: update hits several entries");
+      assert (!merging || (entry_valid & merge_hit) == merge_hit)
         else $error("fru_bank_window: merge into an empty entry");
       assert (!issue_take || issue_valid)
         else $error("fru_bank_window: issue taken without a valid entry");
-      assert (!(head_issue && merge && arrival_hit[head]))
+      assert (!(head_issue && merging && merge_hit[head]))
         else $error("fru_bank_window: head issued while being merged");
     end
   end
