@@ -27,13 +27,18 @@ flow_source $platform/setRC.tcl
 
 # Bar the cells the layout avoids
 # DFFHQx4 has no scan twin, and scan flops come in after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*}
 
 # Keep registers as written
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_thread_count 4
+
+# Turn register enables of 32 bits or more into clock gates
+# ASAP7 has no enable flop, so each enabled bit would otherwise cost a multiplexer: this takes the design from
+# about 171,000 cells to 128,000. The scan stage ties each gate's test enable to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
 
 read_rtl -top fru $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
