@@ -5,7 +5,9 @@
 # with the same time origin and paths between the two clocks are timed as synchronous.
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name s_axi_aclk -period $axi_period [get_ports s_axi_aclk]
-create_clock -name tck -period 40000 [get_ports tap_tck]
+# Make TCK 36 core periods (39.996 ns, a little faster than 25 MHz), so that the timer finds a common period
+# with clk and s_axi_aclk for the bounded crossings instead of giving up on each pair of paths.
+create_clock -name tck -period 39996 [get_ports tap_tck]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -74,6 +74,20 @@ foreach inst [$block getInsts] {
 dict for {word net} $ties {
   $net setDoNotTouch 1
 }
+# Give every clock gate scan_en at its test enable, so that shift clocks every register
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_pin [$inst findITerm SE]
+  if {[$enable_pin getNet] ne $scan_enable} {
+    $enable_pin disconnect
+    $enable_pin connect $scan_enable
+  }
+  incr gates
+}
+puts "scan_swap: $gates clock gates take scan_en"
 puts "scan_swap: $swapped flops swapped, $excluded excluded, [dict size $ties] tie cells"
 if {[llength $left]} {
   error "scan_swap: [llength $left] flops have no scan twin, such as [lrange $left 0 4]"
