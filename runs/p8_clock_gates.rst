@@ -18,8 +18,8 @@ counters moved into one module), which accounts for the register count.
 ==============================  ==========  ==========
 figure                          p7          p8
 ==============================  ==========  ==========
-synthesized cells               165,000     131,201
-registers                       38,600      40,828
+synthesized cells               ~165,000    131,201
+registers                       ~39,000     40,828
 clock gates                     2           1,079
 placed cell area (um2)          28,821      26,354
 utilization                     53.82%      53.61%
