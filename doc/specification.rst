@@ -71,8 +71,11 @@ Data flow
 
 Macros and kit cells are instanced only inside wrappers: ``fru_sram_bank`` (fakeram_256x128 and its BIST
 collar), ``fru_sram_stage`` (fakeram7_64x256 and its collar), ``fru_clock_gate`` (ICGx1 with test enable),
-``fru_sync`` (two-flop synchronizer) and ``fru_reset_sync``. The only clock gate guards the packer's open flits,
-which hold still while no drain pass runs. The sizes are parameters in ``fru_pkg``.
+``fru_sync`` (two-flop synchronizer) and ``fru_reset_sync``. The RTL instances one clock gate, for the packer's
+open flits, which hold still while no drain pass runs. Synthesis adds a clock gate for every other register
+enable that drives 32 bits or more (queue entries, window entries, pipeline stages), because ASAP7 has no
+flip-flop with an enable and each held bit would otherwise cost a multiplexer. The sizes are parameters in
+``fru_pkg``.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +377,8 @@ Scan
 
 Every register but those of the TAP and the reset synchronizers is a scan flop. The chains are stitched in
 placement order into 16 chains, balanced to within 2% of each other's length. A lockup latch (DLLx1) sits
-wherever a chain passes from one clock tree to another, the ``s_axi_aclk`` domain included. The clock gate takes
-``scan_en`` at its test enable. The TAP stays out of the chains so that it keeps working during scan. A shift
+wherever a chain passes from one clock tree to another, the ``s_axi_aclk`` domain included. Every clock gate,
+those that synthesis adds included, takes ``scan_en`` at its test enable. The TAP stays out of the chains so that it keeps working during scan. A shift
 simulation through all chains on the final netlist shows that shift works.
 
 Memory BIST
@@ -559,6 +562,13 @@ parameters and is well above the earlier figure of 9,000 µm², which counted ab
 
 and at 1.5:1 this gives a core of about 283 by 188 µm. With 9,000 µm² of cells it would be about 255 by
 170 µm. The first synthesis gives the real cell area, and the outline is fixed from it at RTL freeze.
+
+The first synthesis held 39,300 registers, more than this count, mostly in the bank pipelines and the packer.
+With the inferred clock gates it gives 131,201 cells and 40,828 registers at eight banks. Six banks gave
+149,000 cells and ten 222,000 before clock gating, and six banks fall below the sustained figure (2.1 to 2.8
+updates per cycle in the queue model), so the design keeps eight. After placement (run p8) the standard cells
+take 26,354 µm² and the die is 342.7 by 228.7 µm at 53.6% utilization. The outline is still sized from each
+netlist and is fixed at RTL freeze.
 
 The bank row is 134 µm of macro width plus four pin channels, and its 84 µm height leaves about 100 µm of the
 core height for the lane band, the staging macros (46.8 µm) and the south band. The west and east edges each
