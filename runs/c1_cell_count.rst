@@ -12,8 +12,8 @@ unit                               cells, 6   regs, 6    cells, 8   regs, 8    c
 fru_ingress                        3,451      976        3,446      976        3,468      976
 fru_fanout                         5,242      1,068      4,143      1,068      5,590      1,076
 fru_xbar                           27,612     6,804      35,318     8,896      42,469     10,992
-fru_bank (all banks)               82,230     16,422     108,776    21,896     136,529*   27,156
-fru_sram_bank (all)                849        0          1,132      0          (in (a))   0
+fru_bank (all banks)               82,230     16,422     108,776    21,896     136,529    27,156
+fru_sram_bank (all)                849        0          1,132      0          (banks)    0
 fru_drain                          7,634      1,022      9,170      1,042      10,991     1,063
 fru_packer                         15,828     4,480      15,850     4,480      15,725     4,480
 fru_egress                         1,608      523        1,607      523        1,608      523
@@ -26,7 +26,7 @@ top glue                           474        1          33         1          1
 total                              149,199    31,665     183,546    39,291     222,389    46,716
 =================================  =========  =========  =========  =========  =========  =========
 
-(a) At ten banks synthesis wrote the banks as three module variants, so banks and their SRAM wrappers are
+At ten banks synthesis wrote the banks as three module variants, so banks and their SRAM wrappers are
 counted together.
 
 The queue model (``model/queue_model.py``) gives 2.14 to 2.76 updates per cycle at six banks, under
