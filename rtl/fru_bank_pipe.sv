@@ -41,8 +41,6 @@ module fru_bank_pipe
 );
 
   localparam int SIDE_DEPTH = 3;
-  localparam int BUFFER_DEPTH = 3;
-  localparam int BUFFER_FILL_W = $clog2(BUFFER_DEPTH + 1);
   localparam int UPDATE_W = ID_W + SUMS_W;
   localparam int PTR_W = RECORD_W - RECORD_PTR_LSB;
   localparam int FREE_W = $clog2(BANK_ENTRIES - PRIMARY_ENTRIES) + 1;
@@ -94,15 +92,12 @@ module fru_bank_pipe
   logic               drain_walking;
   logic               drain_last_pass;
   logic [INDEX_W-1:0] drain_addr;
-  logic               drain_room;
   logic               drain_in_flight;
+  logic               drain_replay;
   logic [INDEX_W-1:0] init_addr;
 
-  logic [UPDATE_W-1:0]      buffer [BUFFER_DEPTH];
-  logic [BUFFER_FILL_W-1:0] buffer_fill;
-  logic                     buffer_load;
-  logic                     buffer_push;
-  logic                     buffer_pop;
+  logic [UPDATE_W-1:0] record_held;
+  logic                record_room;
 
   logic                init_write;
   logic                a_claim;
@@ -160,10 +155,9 @@ module fru_bank_pipe
 
   // Choose the operation for the next SRAM cycle
   assign drain_in_flight = (q_valid & q_drain) | (c_valid & c_drain);
-  assign drain_room = (32'(buffer_fill) + 32'(q_valid & q_drain) + 32'(c_valid & c_drain)) < BUFFER_DEPTH;
   assign init_write = init_busy;
   assign side_write = ~init_write & ~a_action & side_any;
-  assign drain_read = ~init_write & ~a_action & ~side_any & drain_walking & drain_room;
+  assign drain_read = ~init_write & ~a_action & ~side_any & drain_walking & ~drain_replay;
   assign bypass_read = ~init_write & ~a_action & ~side_any & ~drain_walking & bypass_valid & bypass_ready;
   // A bypass comes only while the window is empty, so the window's issue does not wait for it
   assign issue_take = ~init_write & ~a_action & ~side_any & ~drain_walking & issue_valid;
@@ -216,7 +210,7 @@ module fru_bank_pipe
     if (rst) begin
       c_valid <= 1'b0;
     end else begin
-      c_valid <= q_valid;
+      c_valid <= q_valid & ~drain_replay;
     end
   end
 
@@ -285,7 +279,7 @@ module fru_bank_pipe
     a_hit <= (record[RECORD_ID_LSB +: ID_W] == c_id);
     a_empty <= (record[RECORD_ID_LSB +: ID_W] == EMPTY_ID);
     a_ptr_zero <= (record[RECORD_W-1:RECORD_PTR_LSB] == '0);
-    a_match <= drain_take;
+    a_match <= drain_take & ~drain_replay;
   end
 
   // Overflow writes: allocate on a link, write in the next free slot
@@ -376,6 +370,9 @@ module fru_bank_pipe
       drain_walking <= 1'b1;
       drain_last_pass <= drain_last;
       drain_addr <= '0;
+    end else if (drain_replay) begin
+      drain_walking <= 1'b1;
+      drain_addr <= c_addr;
     end else if (drain_read) begin
       drain_addr <= drain_addr + 1'b1;
       if (drain_addr == INDEX_W'(BANK_ENTRIES - 1)) begin
@@ -384,35 +381,28 @@ module fru_bank_pipe
     end
   end
 
-  // Record buffer toward the drain bus
-  // Load every drain read into the next free place, and count it only when it matches, so that the
-  // group compare does not gate 120 load enables.
-  assign buffer_load = c_valid & c_drain;
-  assign buffer_push = buffer_load & drain_take;
-  assign buffer_pop = rec_valid & rec_ready;
-  assign rec_valid = (buffer_fill != '0);
-  assign rec_data = {1'b1, buffer[0]};
-  assign rec_node = buffer[0][UPDATE_W-1 -: NODE_W];
+  // Record register toward the drain bus
+  // A record that finds the register still full is not taken: the walk goes back to its entry and the read
+  // behind it is dropped, so the walk stalls while the drain bus does not take the records.
+  assign record_room = ~rec_valid;
+  assign drain_replay = c_valid & c_drain & drain_take & ~record_room;
+  assign rec_data = {1'b1, record_held};
+  assign rec_node = record_held[UPDATE_W-1 -: NODE_W];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_fill <= '0;
-    end else if (buffer_push != buffer_pop) begin
-      if (buffer_push) begin
-        buffer_fill <= buffer_fill + 1'b1;
-      end else begin
-        buffer_fill <= buffer_fill - 1'b1;
-      end
+      rec_valid <= 1'b0;
+    end else if (c_valid && c_drain && drain_take && record_room) begin
+      rec_valid <= 1'b1;
+    end else if (rec_ready) begin
+      rec_valid <= 1'b0;
     end
   end
 
-  for (genvar position = 0; position < BUFFER_DEPTH; position++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (buffer_load && buffer_fill - BUFFER_FILL_W'(buffer_pop) == BUFFER_FILL_W'(position)) begin
-        buffer[position] <= sram_rdata[UPDATE_W-1:0];
-      end else if (buffer_pop && position + 1 < BUFFER_DEPTH) begin
-        buffer[position] <= buffer[(position + 1) % BUFFER_DEPTH];
-      end
+  // Load every drain read while the register is free, so that the group compare gates only the valid bit
+  always_ff @(posedge clk) begin
+    if (c_valid && c_drain && record_room) begin
+      record_held <= sram_rdata[UPDATE_W-1:0];
     end
   end
 
@@ -463,8 +453,8 @@ module fru_bank_pipe
         else $error("fru_bank_pipe: chain pointer %0d into the primary region", a_record[RECORD_W-1:RECORD_PTR_LSB]);
       assert (!(init_start || drain_start) || (!q_valid && !c_valid && !a_valid && !side_any && !drain_busy && !init_busy))
         else $error("fru_bank_pipe: init or drain started while busy");
-      assert (!buffer_load || buffer_fill < BUFFER_FILL_W'(BUFFER_DEPTH) || buffer_pop)
-        else $error("fru_bank_pipe: record buffer overflows");
+      assert (!(drain_walking || drain_in_flight) || !(q_valid && !q_drain) && !(c_valid && !c_drain))
+        else $error("fru_bank_pipe: update in the pipeline during a drain walk");
     end
   end
 
