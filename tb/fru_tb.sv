@@ -2120,6 +2120,33 @@ module fru_tb;
       tap_ir_paused(IR_BYPASS);
       run_step(20000, "step across paused scans");
       check_credits_home("resets");
+
+      // Leave two new atoms per bank in one flit as the last traffic before a core reset
+      for (int pair = 0; pair < NUM_BANKS / 2; pair++) begin
+        for (int b = 2 * pair; b <= 2 * pair + 1; b++) begin
+          queue_update(atom_at(50, b, 30, 0), small_force(), small_force(), small_force());
+          queue_update(atom_at(50, b, 31, 0), small_force(), small_force(), small_force());
+        end
+        queue_slots(1'b0, 20);
+      end
+      queue_end_step(20);
+      run_step(5000, "step before a quiet core reset");
+      check_credits_home("before a quiet core reset");
+      core_reset(6);
+      wait_init("quiet core reset");
+
+      // Drain eight nodes in one pass, so that a stale node left by the reset would add a second
+      for (int i = 0; i < 16; i++) begin
+        queue_update({9'(81 + i % 8), 15'(i * 5)}, small_force(), small_force(), small_force());
+      end
+      queue_end_step(0);
+      run_step(5000, "first step after a quiet core reset");
+      read_expect(REG_ACCEPTED, 32'hFFFF_FFFF, 32'd16, "ACCEPTED after a quiet core reset");
+      read_reg(REG_DRAIN_CYCLES, data);
+      check(data >= 32'(BANK_ENTRIES) && data < 32'(2 * BANK_ENTRIES),
+            $sformatf("DRAIN_CYCLES %0d for one pass of eight nodes, expected %0d to %0d", data, BANK_ENTRIES,
+                      2 * BANK_ENTRIES - 1));
+      check_credits_home("after a quiet core reset");
     endtask
 
     task automatic run_intest();
@@ -2319,6 +2346,7 @@ module fru_tb;
       int bank;
       int home;
       int extra;
+      logic [23:0] id;
       logic [31:0] value;
       power_on();
       bank = 3;
@@ -2357,6 +2385,76 @@ module fru_tb;
       end
       read_reg(REG_STEPS, value);
       check(value == 32'd1, $sformatf("STEPS reads %0d after CLEAR and one step", value));
+
+      // Overflow every bank in one step, bank b by b + 1 atoms
+      clear_counters();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i <= OVERFLOW_ENTRIES + b; i++) begin
+          queue_update(atom_at(7, b, i, 0), small_force(), small_force(), small_force());
+        end
+      end
+      queue_slots(1'b0, 0);
+      queue_slots(1'b0, 80);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i <= OVERFLOW_ENTRIES + b; i++) begin
+          optional_ids[atom_at(7, b, i, 1)] = 1'b1;
+          queue_update(atom_at(7, b, i, 1), small_force(), small_force(), small_force());
+        end
+      end
+      queue_slots(1'b0, 0);
+      optional_keep_next = NUM_BANKS * OVERFLOW_ENTRIES;
+      queue_end_step(0);
+      run_step(30000, "overflow in every bank");
+      read_expect(REG_ERROR, 32'h0000_00FF, 32'h0000_00FF, "ERROR.OVERFLOW after overflow in every bank");
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_expect(REG_DROPPED + 12'(4 * b), 32'hFFFF_FFFF, 32'(b + 1), $sformatf("DROPPED[%0d]", b));
+        read_expect(REG_COLLISIONS + 12'(4 * b), 32'hFFFF_FFFF, 32'(OVERFLOW_ENTRIES + 1 + b),
+                    $sformatf("COLLISIONS[%0d] with overflow", b));
+      end
+
+      // Count spaced collisions in every bank, one of them after a chain hop
+      clear_counters();
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          case (phase)
+            0: id = atom_at(41, b, 20 + b, 0);
+            1: id = atom_at(41, b, 60 + b, 0);
+            2, 3: id = atom_at(41, b, 20 + b, 1);
+            default: id = atom_at(41, b, 60 + b, 1);
+          endcase
+          queue_update(id, small_force(), small_force(), small_force());
+        end
+        queue_slots(1'b0, 0);
+        queue_slots(1'b0, 40);
+      end
+      queue_end_step(0);
+      run_step(5000, "spaced collisions in every bank");
+      read_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after spaced collisions");
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_expect(REG_COLLISIONS + 12'(4 * b), 32'hFFFF_FFFF, 32'd3, $sformatf("COLLISIONS[%0d] spaced", b));
+        read_expect(REG_DROPPED + 12'(4 * b), 32'hFFFF_FFFF, 32'd0, $sformatf("DROPPED[%0d] spaced", b));
+      end
+
+      // Send a dense burst of 16 updates of a colliding atom to each bank. The bank takes one arrival a cycle
+      // and starts at most one SRAM update every two cycles, so at least every other arrival merges.
+      clear_counters();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        queue_update(atom_at(42, b, 20 + b, 0), small_force(), small_force(), small_force());
+      end
+      queue_slots(1'b0, 40);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < 16; i++) begin
+          queue_update(atom_at(42, b, 20 + b, 1), small_force(), small_force(), small_force());
+        end
+      end
+      queue_end_step(0);
+      run_step(5000, "dense collisions in every bank");
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_reg(REG_COLLISIONS + 12'(4 * b), value);
+        note($sformatf("COLLISIONS[%0d] %0d after a burst of 16", b, value));
+        check(value >= 32'd1 && value <= 32'd8,
+              $sformatf("COLLISIONS[%0d] %0d after a burst of 16 updates, expected 1 to 8", b, value));
+      end
       check_credits_home("overflow");
     endtask
 
@@ -2368,6 +2466,13 @@ module fru_tb;
       logic [23:0] atom_window;
       logic [23:0] atom_exact;
       logic [23:0] atom_absorb;
+      logic [23:0] atom_early;
+      logic [23:0] atom_late;
+      logic [23:0] atom_event;
+      logic [31:0] near_pos;
+      logic [31:0] near_neg;
+      logic [31:0] near_first;
+      logic [31:0] near_second;
       logic [31:0] value;
       int events [NUM_BANKS];
       power_on();
@@ -2445,6 +2550,45 @@ module fru_tb;
       queue_update(atom_pos, 32'h0000_0001, 32'h0, 32'h0);
       queue_end_step(0);
       run_step(5000, "saturation in the merge window");
+      clear_counters();
+
+      // Add values one bit away from each clamp in every bank, with no saturation event. Seven zero updates
+      // go with each, so every grouping stays in range. The first of a burst is held and a later one mostly
+      // merges in the window.
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int bit_index = 0; bit_index < 31; bit_index++) begin
+          near_pos = CLAMP_POS ^ (32'd1 << bit_index);
+          near_neg = CLAMP_NEG ^ (32'd1 << bit_index);
+          for (int sign = 0; sign < 2; sign++) begin
+            atom_early = atom_at(300 + bank, bank, 4 * bit_index + sign, 0);
+            atom_late = atom_at(300 + bank, bank, 4 * bit_index + 2 + sign, 0);
+            near_first = sign == 0 ? near_pos : near_neg;
+            near_second = sign == 0 ? near_neg : near_pos;
+            for (int i = 0; i < 8; i++) begin
+              queue_update(atom_early, i == 0 ? near_first : 32'h0, i == 0 ? near_second : 32'h0,
+                           i == 0 ? near_first : 32'h0);
+            end
+            for (int i = 0; i < 8; i++) begin
+              queue_update(atom_late, i == 5 ? near_first : 32'h0, i == 5 ? near_second : 32'h0,
+                           i == 5 ? near_first : 32'h0);
+            end
+          end
+        end
+      end
+
+      // Count one spaced event in bank 0
+      atom_event = atom_at(310, 0, 150, 0);
+      queue_update(atom_event, 32'h7FFF_FFF0, 32'h0, 32'h0);
+      queue_slots(1'b0, 0);
+      queue_slots(1'b0, 40);
+      queue_update(atom_event, 32'h0000_0020, 32'h0, 32'h0);
+      queue_end_step(0);
+      run_step(20000, "sums next to the clamps");
+      read_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0000_0100, "ERROR after sums next to the clamps");
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_expect(REG_SATURATIONS + 12'(4 * b), 32'hFFFF_FFFF, b == 0 ? 32'd1 : 32'd0,
+                    $sformatf("SATURATIONS[%0d] after sums next to the clamps", b));
+      end
       clear_counters();
     endtask
 
