@@ -5,9 +5,11 @@
 # with the same time origin and paths between the two clocks are timed as synchronous.
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name s_axi_aclk -period $axi_period [get_ports s_axi_aclk]
-# Make TCK 36 core periods (39.996 ns, a little faster than 25 MHz), so that the timer finds a common period
-# with clk and s_axi_aclk for the bounded crossings instead of giving up on each pair of paths.
-create_clock -name tck -period 39996 [get_ports tap_tck]
+# Make TCK a whole number of core periods, at most 40 ns (36 x 1111 ps = 39.996 ns at speed, 4 x 10 ns in shift),
+# so that the timer finds a common period with clk and s_axi_aclk for the bounded crossings instead of giving up
+# on each pair of paths. The period is never longer than the specification's.
+set tck_period [expr {$clk_period * int(40000 / $clk_period)}]
+create_clock -name tck -period $tck_period [get_ports tap_tck]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
