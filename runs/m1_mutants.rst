@@ -1,0 +1,51 @@
+Mutants m1: surviving mutants and the tests that answered them
+==============================================================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 in control logic and
+requires the testbench to catch 26 and 14 of them. On the RTL of run p8 the default draw gave 27 of 30
+and 16 of 20, with seven survivors. Four were answered by new checks in the testbench; three cannot be
+shown at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - no.
+     - mutant
+     - answer
+   * - 8
+     - ``fru_pkg.sv``: bit 2 of CLAMP_POS inverted in a compare
+     - saturation: sums one bit from each clamp add without an event
+   * - 27
+     - ``fru_bank_pipe.sv``: collision condition stuck
+     - overflow: exact COLLISIONS
+   * - 91
+     - ``fru_bank_window.sv``: merge register out of reset at 1
+     - resets: drain after a quiet reset
+   * - 108
+     - ``fru_bank_pipe.sv``: side write stuck at 1
+     - overflow: every bank overflows
+   * - 20
+     - ``fru_sram_bank.sv``: functional address bit 3 inverted
+     - none possible (below)
+   * - 105
+     - ``fru_packer.sv``: reset value of the staging write enable
+     - none possible (below)
+   * - 109
+     - ``fru_bank_pipe.sv``: held value of the drain flag stuck at 0
+     - none possible (below)
+
+After the additions the default draw catches 29 of 30 and 18 of 20 (pass). The three survivors:
+
+- 20: every functional access of that macro goes through the same inverted bit, so the functional
+  side sees a fixed permutation of the entries, and the BIST path is unchanged.
+- 105: the staging write enable differs only in cycles in which the chip enable is low, when the
+  macro ignores it.
+- 109: the held value of the drain flag is read only together with a valid flag that every branch
+  which leaves it unassigned clears.
+
+A second draw (``--seed 2``) catches 25 of 30 and 20 of 20, one under the bar. Its survivors change
+only the order of lanes at a bank (free by the interface), the number of SRAM visits within the
+interface's bounds, the BIST's address order, a clock gate's power, or a BIST mismatch bit. The last
+kind can only be shown with a faulty memory: the SRAM models have no fault that a run can switch on,
+so no testbench run ever sees a BIST FAIL bit set. That is a weakness of the testbench, listed in the
+README.
