@@ -20,7 +20,7 @@ tree, routing, the GDS and a full sign-off run come next. Every known miss is li
 | target | specification | measured | source |
 |---|---|---|---|
 | Core clock, setup at SS after placement | 1.111 ns | +77.5 ps in func, capture and bist; +3,406.9 ps in shift | run p8, `make timing` (ideal clocks, no routing) |
-| Sustained throughput | 3.4 updates per cycle or more | 3.669 | testbench run `workload` |
+| Sustained throughput | 3.4 updates per cycle or more | 3.672 (drain 1,405 cycles beside it) | testbench run `workload` |
 | Latency, ingress port to bank write | 10 cycles at most | 7 | testbench run `latency` |
 | BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 (2,564 in the controller) | testbench run `bist` |
 | Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 131,201 synthesized | run p8, `make synth` |
@@ -30,8 +30,26 @@ tree, routing, the GDS and a full sign-off run come next. Every known miss is li
 | Static IR drop | 3% at 1.25 times workload power | not yet measured | needs a routed layout |
 | Scan | 16 chains within 2% | flops swapped, chains not yet stitched | run p8 |
 
-The placement figures come from run p8 (`runs/p8_clock_gates.rst`) on the RTL and scripts of commit 3cdde16, and the
-testbench figures from `tests/run_bench.sh` on the same RTL. The picture is `make picture` scaled to 760 pixels wide.
+The placement figures come from run p8 (`runs/p8_clock_gates.rst`) on the RTL and scripts of commit 3cdde16. The
+testbench figures come from `tests/run_bench.sh` on the RTL of commit a45ed42, whose bank pipeline replays a drain
+read instead of buffering it (the placement has not been redone for that change). The picture is `make picture`
+scaled to 760 pixels wide. The second, dilute workload of 1,085 atoms gives 3.546 updates per cycle and is not a
+target.
+
+### Open items and known weaknesses
+
+- No layout beyond global placement: scan chains are not stitched, there is no clock tree, hold is not timed,
+  and there is no routing or GDS, so every layout, timing and deck check of the sign-off command stands in
+  `signoff/pending`.
+- The design holds 131,201 cells against the requirement's estimate of about 50,000, below the sign-off
+  ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the 40,828
+  registers (`runs/c1_cell_count.rst`).
+- The mutant check passes on its default draw (29 of 30, 18 of 20) but a second draw catches 25 of 30
+  (`runs/m1_mutants.rst`). The SRAM models carry no fault that a run can switch on, so no testbench run sees
+  a BIST FAIL bit set.
+- `scan_mode` is tested only while the block is idle, and `scan_en` never toggles in the testbench.
+- The sign-off command's early run takes about 24 minutes at this size, so CI takes about 31 minutes, against
+  an aim of 20 (measured on a clean clone of commit 5646366 with six cores).
 
 ## Using the repository
 
