@@ -31,3 +31,8 @@ SLVT share                      about 5%    4.19%
 The placed netlist of p8 is proved equal to the RTL with ``scan_en`` held at 0 (the gates are
 compared as enables). Hold is not timed yet, and the tree that the 1,079 gates add is built in the
 next stage of work, so the slack above rests on ideal clocks.
+
+Run p9 repeats the flow in CI on a clean clone after the bank's three-record drain buffer was replaced
+by replaying the drain read. It gives 125,680 synthesized cells, 38,900 registers and 1,015 clock gates,
+a die of 338.4 by 225.7 um (1.4993:1) at 53.63% utilization, setup WNS +62.9 ps in func and bist,
++63.5 ps in capture and +3,433.6 ps in shift, and 5.17% SLVT.

@@ -7,3 +7,4 @@ p5,place,same,205264,29806,53.87,80.2,0.0,81.4,80.2,3457.4,not timed,not routed,
 p6,place,RTL of 18:00 (make ci-flow),203630,29677,53.73,77.9,0.0,77.9,77.9,3379.1,not timed,not routed,not routed,ci-flow passes; equivalent to the RTL (e1)
 p7,place,RTL of 18:50 (bank edits; make ci-flow),196675,28821,53.82,41.6,0.0,41.6,41.6,3301.8,not timed,not routed,not routed,ci-flow passes in 4.5 min; equivalent to the RTL
 p8,place,RTL of 19:31 with clock gates inferred in synthesis,159945,26354,53.61,77.5,0.0,77.5,77.5,3406.9,not timed,not routed,not routed,131201 synthesized cells; equivalent to the RTL; SLVT 4.19%
+p9,place,RTL of commit a45ed42 (drain read replayed; CI run on a clean clone),152904,25322,53.63,62.9,0.0,63.5,62.9,3433.6,not timed,not routed,not routed,125680 synthesized cells; 38900 registers; SLVT 5.17%

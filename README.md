@@ -19,21 +19,21 @@ tree, routing, the GDS and a full sign-off run come next. Every known miss is li
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, setup at SS after placement | 1.111 ns | +77.5 ps in func, capture and bist; +3,406.9 ps in shift | run p8, `make timing` (ideal clocks, no routing) |
+| Core clock, setup at SS after placement | 1.111 ns | +62.9 ps in func and bist, +63.5 ps in capture, +3,433.6 ps in shift | run p9, `make timing` (ideal clocks, no routing) |
 | Sustained throughput | 3.4 updates per cycle or more | 3.672 (drain 1,405 cycles beside it) | testbench run `workload` |
 | Latency, ingress port to bank write | 10 cycles at most | 7 | testbench run `latency` |
 | BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 (2,564 in the controller) | testbench run `bist` |
-| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 131,201 synthesized | run p8, `make synth` |
-| SLVT share | 25% of cells at most | 4.19% | run p8, `scripts/slvt_share.py` |
-| Outline | 1.5:1, 54% utilization | 1.4985:1, 53.61% (die 342.7 x 228.7 um) | run p8, `make layout-check` |
-| Modes closed | func, shift, capture, bist | setup met after placement in all four; hold not yet timed | run p8 |
+| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,680 synthesized | run p9, `make synth` |
+| SLVT share | 25% of cells at most | 5.17% | run p9, `scripts/slvt_share.py` |
+| Outline | 1.5:1, 54% utilization | 1.4993:1, 53.63% (die 338.4 x 225.7 um) | run p9, `make layout-check` |
+| Modes closed | func, shift, capture, bist | setup met after placement in all four; hold not yet timed | run p9 |
 | Static IR drop | 3% at 1.25 times workload power | not yet measured | needs a routed layout |
 | Scan | 16 chains within 2% | flops swapped, chains not yet stitched | run p8 |
 
-The placement figures come from run p8 (`runs/p8_clock_gates.rst`) on the RTL and scripts of commit 3cdde16. The
-testbench figures come from `tests/run_bench.sh` on the RTL of commit a45ed42, whose bank pipeline replays a drain
-read instead of buffering it (the placement has not been redone for that change). The picture is `make picture`
-scaled to 760 pixels wide. The second, dilute workload of 1,085 atoms gives 3.546 updates per cycle and is not a
+The placement figures come from run p9 (`runs/runs.csv`, `runs/p8_clock_gates.rst`), the flow that CI ran on a clean
+clone of commit fb6622c, whose RTL is that of commit a45ed42. The testbench figures come from `tests/run_bench.sh`
+on the same RTL. The picture is `make picture` of run p8 (the RTL before the last bank change), scaled to 760 pixels
+wide. The second, dilute workload of 1,085 atoms gives 3.546 updates per cycle and is not a
 target.
 
 ### Open items and known weaknesses
@@ -41,8 +41,8 @@ target.
 - No layout beyond global placement: scan chains are not stitched, there is no clock tree, hold is not timed,
   and there is no routing or GDS, so every layout, timing and deck check of the sign-off command stands in
   `signoff/pending`.
-- The design holds 131,201 cells against the requirement's estimate of about 50,000, below the sign-off
-  ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the 40,828
+- The design holds 125,680 cells against the requirement's estimate of about 50,000, below the sign-off
+  ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the 38,900
   registers (`runs/c1_cell_count.rst`).
 - The mutant check passes on its default draw (29 of 30, 18 of 20) but a second draw catches 25 of 30
   (`runs/m1_mutants.rst`). The SRAM models carry no fault that a run can switch on, so no testbench run sees
