@@ -8,7 +8,7 @@ a March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed design](doc/images/fru_placed.png)
 
-The picture shows the placed design of run p8: the eight bank SRAMs in four mirrored pairs along the north edge,
+The picture shows the placed design of run p9: the eight bank SRAMs in four mirrored pairs along the north edge,
 the two staging SRAMs in the south-east, ingress pins on the west edge and egress pins on the east edge.
 
 ## Status
@@ -32,9 +32,8 @@ tree, routing, the GDS and a full sign-off run come next. Every known miss is li
 
 The placement figures come from run p9 (`runs/runs.csv`, `runs/p8_clock_gates.rst`), the flow that CI ran on a clean
 clone of commit fb6622c, whose RTL is that of commit a45ed42. The testbench figures come from `tests/run_bench.sh`
-on the same RTL. The picture is `make picture` of run p8 (the RTL before the last bank change), scaled to 760 pixels
-wide. The second, dilute workload of 1,085 atoms gives 3.546 updates per cycle and is not a
-target.
+on the same RTL. The picture is `make picture` of run p9, scaled to 760 pixels wide. The second, dilute workload of
+1,085 atoms gives 3.546 updates per cycle and is not a target.
 
 ### Open items and known weaknesses
 
