@@ -28,7 +28,7 @@ tree, routing, the GDS and a full sign-off run come next. Every known miss is li
 | Outline | 1.5:1, 54% utilization | 1.4993:1, 53.63% (die 338.4 x 225.7 um) | run p9, `make layout-check` |
 | Modes closed | func, shift, capture, bist | setup met after placement in all four; hold not yet timed | run p9 |
 | Static IR drop | 3% at 1.25 times workload power | not yet measured | needs a routed layout |
-| Scan | 16 chains within 2% | flops swapped, chains not yet stitched | run p8 |
+| Scan | 16 chains within 2% | flops swapped, chains not yet stitched | run p9 |
 
 The placement figures come from run p9 (`runs/runs.csv`, `runs/p8_clock_gates.rst`), the flow that CI ran on a clean
 clone of commit fb6622c, whose RTL is that of commit a45ed42. The testbench figures come from `tests/run_bench.sh`
