@@ -145,8 +145,17 @@ Merge pipeline
 
 An update that reaches the SRAM costs one read and one write. Each chain hop costs one more read, and a first
 update that allocates an overflow entry costs one more write to link it into the chain. A bank therefore retires
-at most one SRAM update every two cycles. The pipeline reads at cycle t, adds at t+1 and writes at t+2, so two
-updates overlap and the reads and writes come in pairs.
+at most one SRAM update every two cycles. The pipeline reads at edge t, registers the compared and forwarded
+record at t+1, registers the sum in the SRAM input register at t+2 and writes at t+3. The write slot at t+3
+belongs to that update, and other reads, overflow writes, initialization writes and drain reads take the free
+slots, so a busy bank alternates reads and writes.
+
+An idle bank takes an update straight from the crossbar's bus register into its read (the bypass), so the merge
+window adds no cycle when nothing waits. A busy bank's window holds an arrival register and a merge register in
+front of the add. A new overflow record waits in a queue of three entries for a free SRAM cycle. The link write
+into the chain's tail is the linking update's own write-back, so it carries the newest sums with the new
+pointer, and an assertion checks that no younger write to the entry overtakes it. A drain read whose record finds
+the bank's output register full is read again, so the walk stalls while the drain bus is busy.
 
 Hazards are detected on the SRAM entry address, not on the atom ID, because two atoms can share an entry. These
 rules apply.
@@ -158,8 +167,8 @@ rules apply.
   rule the following sequence loses an update. Atom B misses at entry P, whose owner A holds a sum of 100, and
   reads P at t. An update of +5 for A reads P at t+1 and writes 105 at t+3. B's link write to P at t+4 then
   restores the record that B read, with the sum of 100.
-* For back-to-back updates of one atom, the sum is forwarded from the adder output through the ID compare and
-  mux to the adder input within one cycle. This loop sets the bank's critical path.
+* For back-to-back updates of one atom, the pending sum is forwarded into the compare stage, so the second
+  update adds to the first one's result in the next cycle.
 
 An update is retired when it is written, merged in the window or dropped. An update that needs an overflow entry
 when none is left is dropped, and the bank counts it and sets its overflow flag (interface, section *Overflow*).
@@ -234,18 +243,19 @@ accepts the flit.
    * - 3
      - Bus pipeline register.
    * - 4
-     - Merge window of its bank, after the queue and the arbiter.
+     - Virtual output queue of its bank, or straight into the bank's read when the bank is idle.
    * - 5
      - SRAM read.
    * - 6
-     - Adder output register.
+     - Compare register (ID compare and forwarding).
    * - 7
+     - SRAM input register (the sum).
+   * - 8
      - SRAM write.
 
 Latency counts the cycles from the accepting edge to the edge at which the bank SRAM takes the write, so this
-schedule gives 6 cycles. The target is 7, which leaves one cycle for a registered queue stage in front of the
-window. The requirement is 10 at most. The latency run of the testbench measures it with the write probe of
-the SRAM model. The figure is not yet measured.
+schedule gives 7 cycles, the plan's target, against the requirement of 10 at most. The latency run of the
+testbench measures it with the write probe of the SRAM model and reads 7 on every lane.
 
 
 Step end and drain
@@ -579,9 +589,9 @@ Pipeline timing
 ---------------
 
 The per-edge schedule is the table in `Latency`_. The cycle from edge 5 to edge 6 holds the SRAM clock-to-output
-(218 ps typical, 240 ps with the 10% derate, an estimate from the typical-only model), the ID compare, the
-forwarding mux and a 32-bit saturating adder, which is about one cycle of logic at SS. The write data is
-registered at edge 6 so that the SRAM input setup of 50 ps needs no logic in front of it.
+(218 ps typical, 240 ps with the 10% derate, an estimate from the typical-only model), the ID compare and the
+forwarding mux. The next cycle holds the 32-bit saturating adder. The sum is registered at edge 7 so that the
+SRAM input setup of 50 ps needs no logic in front of it.
 
 Memory BIST time
 ----------------
