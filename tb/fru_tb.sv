@@ -1994,6 +1994,20 @@ module fru_tb;
       wait_ready(8000);
       queue_small_step(200, 20);
       run_step(5000, "step after BIST from initialization");
+
+      // A stuck-at-1 read bit in every bank macro fails exactly the eight bank bits
+      fru_sram_probe_pkg::bank_read_stuck_one = 128'h1 << 77;
+      tap_ir(IR_MBIST_START);
+      tap_ir(IR_MBIST_STATUS);
+      tap_poll_status(40, status, polls, done_cycle);
+      check(status[10] && status[9:0] == 10'h0FF && !status[12] && !status[11],
+            $sformatf("MBIST_STATUS %04h with a stuck read bit in every bank macro, expected 04FF", status));
+      tap_ir(IR_BYPASS);
+      fru_sram_probe_pkg::bank_read_stuck_one = '0;
+      wait_ready(8000);
+      read_expect(REG_BIST_RESULT, 32'h0003_03FF, 32'h0001_00FF, "BIST_RESULT after a run with faulty banks");
+      queue_small_step(200, 20);
+      run_step(5000, "step after a failing BIST");
     endtask
 
     task automatic run_resets();

@@ -1,4 +1,4 @@
-// Bank SRAM write probe
+// Bank SRAM probe and fault switch
 
 package fru_sram_probe_pkg;
 
@@ -8,5 +8,8 @@ package fru_sram_probe_pkg;
   longint          last_bank_write_time;
   logic [127:0]    last_bank_write_data;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Set by the testbench: read data bits that every bank macro returns stuck at 1
+  logic [127:0]    bank_read_stuck_one = '0;
 
 endpackage
