@@ -46,6 +46,7 @@ After the additions the default draw catches 29 of 30 and 18 of 20 (pass). The t
 A second draw (``--seed 2``) catches 25 of 30 and 20 of 20, one under the bar. Its survivors change
 only the order of lanes at a bank (free by the interface), the number of SRAM visits within the
 interface's bounds, the BIST's address order, a clock gate's power, or a BIST mismatch bit. The last
-kind can only be shown with a faulty memory: the SRAM models have no fault that a run can switch on,
-so no testbench run ever sees a BIST FAIL bit set. That is a weakness of the testbench, listed in the
-README.
+kind can only be shown with a faulty memory. The bank SRAM model has since taken a stuck-at-1 read
+fault that the bist run switches on, and that run now requires all eight bank FAIL bits; a compare that
+ignores the faulty byte fails it. The staging model has no such switch, so its two FAIL bits are never
+seen set, which the README lists. The mutant draws above were not rerun after this change.

@@ -44,8 +44,8 @@ on the same RTL. The picture is `make picture` of run p9, scaled to 760 pixels w
   ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the 38,900
   registers (`runs/c1_cell_count.rst`).
 - The mutant check passes on its default draw (29 of 30, 18 of 20) but a second draw catches 25 of 30
-  (`runs/m1_mutants.rst`). The SRAM models carry no fault that a run can switch on, so no testbench run sees
-  a BIST FAIL bit set.
+  (`runs/m1_mutants.rst`). Only the bank SRAM model has a fault that a run can switch on, so the testbench sees
+  the eight bank FAIL bits set but never the two staging ones.
 - `scan_mode` is tested only while the block is idle, and `scan_en` never toggles in the testbench.
 - The sign-off command's early run takes about 24 minutes at this size, so CI takes about 31 minutes, against
   an aim of 20 (measured on a clean clone of commit 5646366 with six cores).
