@@ -47,8 +47,8 @@ on the same RTL. The picture is `make picture` of run p9, scaled to 760 pixels w
   (`runs/m1_mutants.rst`). Only the bank SRAM model has a fault that a run can switch on, so the testbench sees
   the eight bank FAIL bits set but never the two staging ones.
 - `scan_mode` is tested only while the block is idle, and `scan_en` never toggles in the testbench.
-- The sign-off command's early run takes about 24 minutes at this size, so CI takes about 31 minutes, against
-  an aim of 20 (measured on a clean clone of commit 5646366 with six cores).
+- CI took about 18 minutes on a clean clone of commit c457994 with the machine to itself (the early sign-off run
+  10.5 minutes on twelve cores), against an aim of 20. On four shared cores the early run alone takes about 24.
 
 ## Using the repository
 
