@@ -15,7 +15,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
 # Hold the test mode at the value of this mode, which selects the reset bypass and the isolation.
-set_case_analysis $scan_mode_value [get_ports scan_mode]
+if {$scan_mode_value ne "timed"} {
+  set_case_analysis $scan_mode_value [get_ports scan_mode]
+}
 if {$scan_en_value ne "timed"} {
   # Hold the shift enable off, since outside shift the scan multiplexers pass functional data.
   set_case_analysis $scan_en_value [get_ports scan_en]
