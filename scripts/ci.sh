@@ -54,7 +54,7 @@ judge() {
 }
 
 # Start the RTL sign-off beside the flow, since neither reads the other's files
-run_step signoff_rtl 40 signoff run signoff/fru.toml --only lock,design,bench,mutants -j "$RTL_CORES" --out build/signoff/ci-rtl &
+run_step signoff_rtl 40 signoff run signoff/fru.toml --only lock,design,bench,coverage,mutants -j "$RTL_CORES" --out build/signoff/ci-rtl &
 rtl_job=$!
 
 # Model tests
