@@ -10,7 +10,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl
 MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan scan pdn place timing picture ci-flow equiv layout-check ci clean
+.PHONY: all synth floorplan scan pdn place timing picture stitch cts route finish ci-flow equiv layout-check ci clean
 .DELETE_ON_ERROR:
 
 all: timing
@@ -48,6 +48,33 @@ $(BUILD)/place/fru.odb: $(BUILD)/pdn/fru.odb flow/place.tcl flow/parasitics.tcl 
 	mkdir -p $(@D)
 	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	grep -h '^place:\|^Design area' $(@D)/place.log
+
+# Scan chains stitched in placement order
+stitch: $(BUILD)/stitch/fru.odb
+$(BUILD)/stitch/fru.odb: $(BUILD)/place/fru.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(LAYOUT) flow/scan_stitch.tcl > $(@D)/stitch.log 2>&1 || (tail -20 $(@D)/stitch.log; exit 1)
+	grep -h '^scan_stitch:' $(@D)/stitch.log
+
+# Clock tree, SRAM clock offsets, setup and hold repair
+cts: $(BUILD)/cts/fru.odb
+$(BUILD)/cts/fru.odb: $(BUILD)/stitch/fru.odb flow/cts.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC)
+	mkdir -p $(@D)
+	$(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	grep -h '^cts:' $(@D)/cts.log
+
+# Global and detailed routing, repair on extracted wires
+route: $(BUILD)/route/fru.odb
+$(BUILD)/route/fru.odb: $(BUILD)/cts/fru.odb flow/route.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC)
+	mkdir -p $(@D)
+	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	grep -h '^route:' $(@D)/route.log
+
+# Fill and the final database
+finish: $(BUILD)/final/fru.odb
+$(BUILD)/final/fru.odb: $(BUILD)/route/fru.odb flow/finish.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 
 # Placed timing in every mode
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing/$(mode).summary)

@@ -9,7 +9,9 @@ set row_height 0.27
 set site_width 0.054
 
 # Floorplan
-# The outline is sized from the synthesized netlist on every run until the RTL is frozen.
+# The outline is fixed at RTL freeze from the placed netlist of run p10: cells and taps 25,322 um2 and macros
+# 14,348 um2 over a 333.018 x 220.590 um core give 54.0%, and the die is 337.338 x 224.910 um (1.4999:1).
+set core_size {333.018 220.590}
 set target_utilization 0.54
 set die_aspect 1.5
 set core_margin 2.16
@@ -56,3 +58,38 @@ set m9_resistance 8.9e-3
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is under half the platform's default. The SRAMs are
+# clocked ahead of the registers that drive them by about their 50 ps hold time, from a tree net within reach.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 50
+set sram_clock_lead 50
+set sram_clock_reach 100
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer_delay 60
+set sram_clock_tolerance 20
+set sram_clock_attempts 10
+
+# Repair
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Scan chains
+# The flops are split into a 4 x 4 grid of regions with equal counts, one chain each, and stitched
+# in serpentine strips of eight rows.
+set scan_chains 16
+set chain_columns 4
+set chain_rows 4
+set chain_strip 2.16
+set lockup_cell DLLx1_ASAP7_75t_L
+set routed_setup_margin 5
+set routed_hold_margin 3
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -25,19 +25,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization, counting scan flops, repair and taps
-# The outline follows the netlist until the RTL is frozen, so this runs on every build.
+# Take the outline fixed at RTL freeze
+# It gives 54% utilization to the placed netlist before the clock tree, at 1.5:1. The estimate from this
+# netlist is printed, so that a later netlist that would need another outline shows here.
 set placed_area [expr {($cell_area + $scan_growth) * $placement_growth}]
-set core_area [expr {($placed_area + $macro_area) / ($target_utilization - $tap_share)}]
-set core_height [expr {(sqrt(($core_area * $die_aspect) + pow($core_margin * ($die_aspect - 1), 2)) - $core_margin * ($die_aspect - 1)) / $die_aspect}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [lindex $core_size 0]
+set core_height [lindex $core_size 1]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set estimate [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height) + 100.0 * $tap_share}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f" \
-  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f, estimated utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] $estimate]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,6 +1,6 @@
 # Leatherback-FRU sign-off
 
-include = "signoff/fru.limits.toml"
+include = ["signoff/fru.limits.toml", "signoff/fru.bumps.toml"]
 design = "design.json"
 
 # Flat fru, with s_axi_aclk at half the core clock and the same origin

@@ -1,0 +1,192 @@
+# Clock tree and repair
+
+set corners {slow fast}
+source flow/setup.tcl
+read_db $build_dir/stitch/fru.odb
+file mkdir $build_dir/cts
+read_sdc constraints/flow.sdc
+source flow/parasitics.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Buffer the ports, and the scan enable as a tree
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Take the SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own, clocked well before the registers. They are hung
+# on the register tree after it is built instead, at the offset the plan gives them.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[[$pin getNet] getName] ne "clk"} {
+      error "cts: [$inst getName] is clocked from [[$pin getNet] getName], not the clk port"
+    }
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# Build the trees with clock wires on M5
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
+  -max_skew $clock_max_skew -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the late arrival of a rising clock edge at a pin, at the slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# List the nets of the ungated clk tree, each with its driver's location and arrival
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      set arrival [clock_arrival [get_pins [$inst getName]/Y]]
+      foreach sink [[$output getNet] getITerms] {
+        lassign [[$sink getInst] getLocation] x y
+        lappend tree_nets [list [$output getNet] $x $y $arrival]
+      }
+      lappend pending [$output getNet]
+    }
+  }
+}
+
+# Give each SRAM a clock buffer of its own, fed from the tree net that clocks it ahead of its driving registers
+# The buffer stands by the macro's clock pin. Its feed is chosen again until the pin's arrival is within
+# reach of the target, because the wire to the buffer adds to the feed's own arrival.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry inst old_net
+  set name [$inst getName]
+  set clock_pins [dict create]
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    foreach start [get_fanin -to $pin -startpoints_only] {
+      if {[string match */CLK [get_full_name $start]]} {
+        dict set clock_pins [get_full_name $start] 1
+      }
+    }
+  }
+  set arrivals {}
+  foreach clock_pin [dict keys $clock_pins] {
+    lappend arrivals [clock_arrival [get_pins $clock_pin]]
+  }
+  set drivers [expr {([tcl::mathop::+ {*}$arrivals]) / [llength $arrivals]}]
+  set target [expr {$drivers - $sram_clock_lead}]
+
+  # Place the buffer at the clock pin and tie it to the macro
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block sram_clock_$index]
+  [$buffer findITerm Y] connect $buffer_net
+  [$inst findITerm clk] connect $buffer_net
+  incr index
+
+  # Choose the feed, learning the delay from the feed to the pin from each try
+  set delay $sram_clock_buffer_delay
+  set tried {}
+  set best ""
+  set best_error 1e9
+  for {set attempt 0} {$attempt < $sram_clock_attempts} {incr attempt} {
+    set choice ""
+    set choice_cost 1e9
+    foreach candidate $tree_nets {
+      lassign $candidate net x y arrival
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance > $sram_clock_reach || $net in $tried} {
+        continue
+      }
+      set cost [expr {abs($arrival + $delay - $target)}]
+      if {$cost < $choice_cost} {
+        set choice $candidate
+        set choice_cost $cost
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice net x y arrival
+    lappend tried $net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [clock_arrival [get_pins $name/clk]]
+    set error [expr {$reached - $target}]
+    puts [format "cts: %s from %s (%.1f ps) reaches %.1f ps, target %.1f ps" $name [$net getName] $arrival $reached $target]
+    if {abs($error) < abs($best_error)} {
+      set best $net
+      set best_error $error
+    }
+    if {abs($error) <= $sram_clock_tolerance} {
+      break
+    }
+    set delay [expr {$reached - $arrival}]
+  }
+  if {$best eq ""} {
+    error "cts: no clock tree net within $sram_clock_reach um of $name"
+  }
+
+  # Keep the best feed
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $best
+  if {abs($best_error) > $sram_clock_tolerance} {
+    puts "cts: $name misses its clock target by [format %.1f $best_error] ps"
+  }
+}
+detailed_placement
+write_db $build_dir/cts/tree.odb
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if {[info exists ::env(TREE_ONLY)]} {
+  report_checks -path_delay max -group_path_count 3
+  exit
+}
+
+# Repair setup, then hold at the fast corner with delay cells allowed
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+
+# Report the stage
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+puts "cts: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+puts "cts: worst hold slack [format %.1f [sta::worst_slack -min]] ps, total [format %.1f [sta::total_negative_slack -min]] ps"
+
+# Save the stage
+write_db $build_dir/cts/fru.odb
+write_def $build_dir/cts/fru.def
+write_verilog $build_dir/cts/fru.v
