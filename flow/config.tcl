@@ -68,6 +68,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 50
+# The AXI tree is delayed at its root to the core tree's mean arrival, in coarse and then fine steps.
+set axi_clock_tolerance 10
+set axi_clock_coarse_step 160
+set axi_clock_coarse_cell HB4xp67_ASAP7_75t_L
+set axi_clock_fine_cell BUFx2_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_clock_reach 100
 set sram_clock_buffer BUFx12_ASAP7_75t_L
@@ -92,4 +97,10 @@ set routed_setup_margin 5
 set routed_hold_margin 3
 
 # Finish
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set filler_cells {}
+foreach tag {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend filler_cells DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

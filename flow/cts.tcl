@@ -37,6 +37,56 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the AXI clock to the core clock's insertion delay
+# The two trees are built apart, and the small AXI tree came out 250 ps ahead of the core tree, which
+# turned every path from the AXI registers into the core into a hold repair. Cells are added at the
+# AXI root, coarse while far off and fine near the aim.
+proc mean_arrival {clock} {
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set stride [expr {max(1, [llength $pins] / 400)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+    set pin [lindex $pins $index]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no arrival of $clock at its registers"
+  }
+  return [expr {$sum / $count}]
+}
+set tail_net [[$block findBTerm s_axi_aclk] getNet]
+set port_box [[$block findBTerm s_axi_aclk] getBBox]
+set delay_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set delay_y [expr {[$port_box yMax] + 2 * [$block getDbUnitsPerMicron]}]
+for {set step 0} {$step < 40} {incr step} {
+  set gap [expr {[mean_arrival clk] - [mean_arrival s_axi_aclk]}]
+  puts [format "cts: AXI clock %.1f ps ahead of the core clock" $gap]
+  if {$gap < $axi_clock_tolerance} {
+    break
+  }
+  set cell [expr {$gap > $axi_clock_coarse_step ? $axi_clock_coarse_cell : $axi_clock_fine_cell}]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] axi_clock_delay_$step]
+  $delay setLocation $delay_x $delay_y
+  $delay setPlacementStatus PLACED
+  set delayed_net [odb::dbNet_create $block axi_clock_delay_${step}_net]
+  $delayed_net setSigType CLOCK
+  foreach load [$tail_net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $delayed_net
+    }
+  }
+  [$delay findITerm A] connect $tail_net
+  [$delay findITerm Y] connect $delayed_net
+  set tail_net $delayed_net
+  estimate_parasitics -placement
+}
+
 # Read the late arrival of a rising clock edge at a pin, at the slow corner
 proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
@@ -158,6 +208,9 @@ foreach entry $sram_clocks {
   }
 }
 detailed_placement
+
+# Order each chain by clock leaf, so that neighbours in a chain share their clock net
+source flow/scan_reorder.tcl
 write_db $build_dir/cts/tree.odb
 
 # Read the constraints again, so that port budgets count from the built tree

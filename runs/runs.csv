@@ -8,3 +8,5 @@ p6,place,RTL of 18:00 (make ci-flow),203630,29677,53.73,77.9,0.0,77.9,77.9,3379.
 p7,place,RTL of 18:50 (bank edits; make ci-flow),196675,28821,53.82,41.6,0.0,41.6,41.6,3301.8,not timed,not routed,not routed,ci-flow passes in 4.5 min; equivalent to the RTL
 p8,place,RTL of 19:31 with clock gates inferred in synthesis,159945,26354,53.61,77.5,0.0,77.5,77.5,3406.9,not timed,not routed,not routed,131201 synthesized cells; equivalent to the RTL; SLVT 4.19%
 p9,place,RTL of commit a45ed42 (drain read replayed; CI run on a clean clone),152904,25322,53.63,62.9,0.0,63.5,62.9,3433.6,not timed,not routed,not routed,125680 synthesized cells; 38900 registers; SLVT 5.17%
+p10,place,RTL of commit edbba96 (make timing; same as p9),152904,25322,53.63,62.9,0.0,63.5,62.9,3433.6,not timed,not routed,not routed,outline sized from the netlist for the last time; its placed areas fix the outline
+p11,place,same RTL on the outline fixed at RTL freeze (333.018 x 220.590 um core),152838,25294,53.96,69.7,0.0,69.7,69.7,3348.2,not timed,not routed,not routed,die 337.338 x 224.910 um (1.4999:1); SLVT 4.25%
