@@ -10,3 +10,5 @@ p8,place,RTL of 19:31 with clock gates inferred in synthesis,159945,26354,53.61,
 p9,place,RTL of commit a45ed42 (drain read replayed; CI run on a clean clone),152904,25322,53.63,62.9,0.0,63.5,62.9,3433.6,not timed,not routed,not routed,125680 synthesized cells; 38900 registers; SLVT 5.17%
 p10,place,RTL of commit edbba96 (make timing; same as p9),152904,25322,53.63,62.9,0.0,63.5,62.9,3433.6,not timed,not routed,not routed,outline sized from the netlist for the last time; its placed areas fix the outline
 p11,place,same RTL on the outline fixed at RTL freeze (333.018 x 220.590 um core),152838,25294,53.96,69.7,0.0,69.7,69.7,3348.2,not timed,not routed,not routed,die 337.338 x 224.910 um (1.4999:1); SLVT 4.25%
+l1,route,p10 placement; stitched; clock tree; routed; filled (flow constraints: every mode at once),170446,27071,56.3,54.9,0.0,,,,3.6,0,0,9224 hold buffers after the tree (5734 on scan inputs) and 4630 at global route; AXI tree 250 ps ahead of the core tree; 1002195 fill cells
+l2,route,p11 placement; AXI tree balanced; chains ordered by clock leaf; decap fill,163330,26543,56.0,58.4,0.0,,,,5.4,0,0,3654 hold buffers after the tree and 3237 at global route; 212889 fill cells; first full sign-off run (s2)
