@@ -10,7 +10,8 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl
 MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan scan pdn place timing picture stitch cts route finish ci-flow equiv layout-check ci clean
+.PHONY: all synth floorplan scan pdn place timing picture stitch cts route finish gds final-picture sim-scan sim-bist sim-reset \
+  outline-check views views-check clock-check signoff ci-flow equiv layout-check ci clean
 .DELETE_ON_ERROR:
 
 all: timing
@@ -75,6 +76,59 @@ finish: $(BUILD)/final/fru.odb
 $(BUILD)/final/fru.odb: $(BUILD)/route/fru.odb flow/finish.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
+
+# GDS from the final layout and the platform's cell layouts
+gds: $(BUILD)/final/fru.gds
+$(BUILD)/final/fru.gds: $(BUILD)/final/fru.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(BUILD)/final/fru.def --out $@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	tail -2 $(@D)/gds.log
+
+# Picture of the final layout
+final-picture: $(BUILD)/final/fru.png
+$(BUILD)/final/fru.png: $(BUILD)/final/fru.odb flow/picture.tcl
+	DEF=$(BUILD)/final/fru.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# Simulations of the final netlist
+sim-scan: $(BUILD)/final/fru.odb
+	tools/sim_netlist.sh scan_shift --netlist $(BUILD)/final/fru.v --chains $(BUILD)/final/chains.tsv
+sim-bist: $(BUILD)/final/fru.odb
+	tools/sim_netlist.sh bist_tap --netlist $(BUILD)/final/fru.v
+sim-reset: $(BUILD)/final/fru.odb
+	tools/sim_netlist.sh reset_x --netlist $(BUILD)/final/fru.v
+
+# Hand-off views: SPEF, SDC of each mode, LEF abstract, netlist, pin order, Liberty at each corner
+VIEWS := $(BUILD)/views
+CORNERS := SS TT FF
+$(VIEWS)/fru.spef: $(BUILD)/final/fru.odb flow/extract.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(LAYOUT) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+$(VIEWS)/fru_%.sdc: $(VIEWS)/fru.spef flow/views.tcl $(SDC)
+	VIEW=sdc MODE=$* $(LAYOUT) flow/views.tcl > $(@D)/sdc_$*.log 2>&1 || (tail -20 $(@D)/sdc_$*.log; exit 1)
+	grep -h '^views:' $(@D)/sdc_$*.log
+$(VIEWS)/fru.lef $(VIEWS)/fru.v $(VIEWS)/fru.pins &: $(VIEWS)/fru.spef flow/views.tcl flow/config.tcl
+	VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
+	grep -h '^views:' $(VIEWS)/abstract.log
+$(VIEWS)/fru_%.lib: $(VIEWS)/fru_func.sdc flow/views.tcl flow/clock_report.tcl
+	VIEW=liberty CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/liberty_$*.log 2>&1 || (tail -20 $(@D)/liberty_$*.log; exit 1)
+	grep -h '^views:\|^clock_report:' $(@D)/liberty_$*.log
+CHECK_VIEWS = VIEW=check $(LAYOUT) flow/views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; grep -h '^views:' $(VIEWS)/check.log; exit $$status
+views: $(VIEWS)/fru.lef $(foreach corner,$(CORNERS),$(VIEWS)/fru_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/fru_$(mode).sdc)
+	$(CHECK_VIEWS)
+views-check:
+	$(CHECK_VIEWS)
+
+# Clock insertion, skew and SRAM clock lead at SS and FF
+clock-check: $(VIEWS)/fru_SS.lib $(VIEWS)/fru_FF.lib
+	python3 scripts/clock_report.py $(BUILD)/final/clock_SS.txt $(BUILD)/final/clock_FF.txt
+
+# Utilization against the fixed outline, before the tree and at the end
+outline-check: $(BUILD)/place/fru.odb $(BUILD)/final/fru.odb flow/config.tcl
+	python3 scripts/check_outline.py --def $(BUILD)/place/fru.def --stage place
+	python3 scripts/check_outline.py --def $(BUILD)/final/fru.def --stage final
+
+# Full sign-off run on the final layout, with the project's own checks
+signoff: $(BUILD)/final/fru.gds views
+	bash scripts/signoff.sh
 
 # Placed timing in every mode
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing/$(mode).summary)
