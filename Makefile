@@ -11,7 +11,7 @@ MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan scan pdn place timing picture stitch cts route finish gds final-picture sim-scan sim-bist sim-reset \
-  outline-check views views-check clock-check signoff ci-flow equiv layout-check ci clean
+  outline-check bumps views views-check clock-check signoff ci-flow equiv layout-check ci clean
 .DELETE_ON_ERROR:
 
 all: timing
@@ -89,11 +89,13 @@ $(BUILD)/final/fru.png: $(BUILD)/final/fru.odb flow/picture.tcl
 	DEF=$(BUILD)/final/fru.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # Simulations of the final netlist
-sim-scan: $(BUILD)/final/fru.odb
+# These and the checks below read what make signoff has built and rebuild nothing, so that sign-off's
+# fault runs can call them on a copy.
+sim-scan:
 	tools/sim_netlist.sh scan_shift --netlist $(BUILD)/final/fru.v --chains $(BUILD)/final/chains.tsv
-sim-bist: $(BUILD)/final/fru.odb
+sim-bist:
 	tools/sim_netlist.sh bist_tap --netlist $(BUILD)/final/fru.v
-sim-reset: $(BUILD)/final/fru.odb
+sim-reset:
 	tools/sim_netlist.sh reset_x --netlist $(BUILD)/final/fru.v
 
 # Hand-off views: SPEF, SDC of each mode, LEF abstract, netlist, pin order, Liberty at each corner
@@ -118,11 +120,15 @@ views-check:
 	$(CHECK_VIEWS)
 
 # Clock insertion, skew and SRAM clock lead at SS and FF
-clock-check: $(VIEWS)/fru_SS.lib $(VIEWS)/fru_FF.lib
+clock-check:
 	python3 scripts/clock_report.py $(BUILD)/final/clock_SS.txt $(BUILD)/final/clock_FF.txt
 
+# Sign-off supply sources from the bump array over the power grid (committed; the outline is fixed)
+bumps: $(BUILD)/pdn/fru.odb
+	python3 scripts/bump_map.py $(BUILD)/pdn/fru.def --out signoff/fru.bumps.toml
+
 # Utilization against the fixed outline, before the tree and at the end
-outline-check: $(BUILD)/place/fru.odb $(BUILD)/final/fru.odb flow/config.tcl
+outline-check:
 	python3 scripts/check_outline.py --def $(BUILD)/place/fru.def --stage place
 	python3 scripts/check_outline.py --def $(BUILD)/final/fru.def --stage final
 
