@@ -73,12 +73,15 @@ set axi_clock_tolerance 10
 set axi_clock_coarse_step 160
 set axi_clock_coarse_cell HB4xp67_ASAP7_75t_L
 set axi_clock_fine_cell BUFx2_ASAP7_75t_L
-set sram_clock_lead 50
-set sram_clock_reach 100
+# The lead is set at the fast corner, where the SRAM hold binds and a buffer's lead is about 0.6 times
+# that at the slow corner, so that it stays between 20 and 100 ps at both.
+set sram_clock_corner fast
+set sram_clock_lead 40
+set sram_clock_reach 160
 set sram_clock_buffer BUFx12_ASAP7_75t_L
-set sram_clock_buffer_delay 60
-set sram_clock_tolerance 20
-set sram_clock_attempts 10
+set sram_clock_buffer_delay 35
+set sram_clock_tolerance 12
+set sram_clock_attempts 14
 
 # Repair
 set setup_margin 10

@@ -87,9 +87,9 @@ for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
 }
 
-# Read the late arrival of a rising clock edge at a pin, at the slow corner
+# Read the late arrival of a rising clock edge at a pin, at the corner that sets the SRAM lead
 proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  with_output_to_variable text [list report_arrival -scene $::sram_clock_corner -digits 3 $pin]
   if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
     error "cts: no clk arrival at [get_full_name $pin]"
   }
