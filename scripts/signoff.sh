@@ -5,7 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 BUILD=${BUILD_DIR:-build/fru}
 OUT=${SIGNOFF_OUT:-build/signoff/full}
-JOBS=${SIGNOFF_JOBS:-2}
+JOBS=${SIGNOFF_JOBS:-4}
+# Extra options for the sign-off command, such as --record after a change that moves its figures
+read -r -a EXTRA <<< "${SIGNOFF_ARGS:-}"
 LOGS=build/signoff/own
 mkdir -p "$LOGS"
 passed=0
@@ -33,7 +35,7 @@ run_step() {
 }
 
 # The command's own checks, every mode and corner
-run_step signoff signoff run signoff/fru.toml -j "$JOBS" --out "$OUT"
+run_step signoff signoff run signoff/fru.toml -j "$JOBS" --out "$OUT" "${EXTRA[@]}"
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$LOGS/signoff.log" | sed 's/^/    /'
 
 # The project's own checks on the final netlist and layout

@@ -55,6 +55,12 @@ reason = "each port is the data input of its domain's two-flop reset synchronize
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in shift mode the reset bypass hands each port to its domain's registers as a synchronous reset, and the tester changes it only between shift cycles; the path is bounded to one shift period in the shift constraints"
+
+[[crossing]]
+scheme = "other"
 from = ["tap_trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously. TMS is held high around the release, so the controller stays in Test-Logic-Reset on whichever edge sees it"
 
@@ -69,6 +75,12 @@ scheme = "synchroniser"
 from = ["u_mbist.*", "u_sequencer.*"]
 to = ["u_sync_status.*"]
 reason = "BIST fail, done, running and refused are levels, each from one core register. Every fail bit is final a cycle before done rises, and MBIST_STATUS captures them many TCK periods later"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from the clk tree to the s_axi_aclk tree holds its data for half a cycle in a transparent-low latch on the launching clock, so that skew between the two trees cannot break shift"
 
 # Inputs that the design ignores by its interface
 [[allow]]
@@ -102,3 +114,60 @@ build = "python3 tests/faults/slvt_swap.py build/fru/place/fru.def"
 command = "python3 scripts/slvt_share.py build/fru/place/fru.def"
 says = "slvt_share: FAIL"
 needs = ["build/fru/place/fru.def"]
+
+# The scan shift simulation, seen to fail on a chain list that misses the last flop of chain 3
+[[fault]]
+name = "scan_chain_short"
+build = "python3 tests/faults/chain_short.py build/fru/final/chains.tsv"
+command = "make --no-print-directory sim-scan"
+says = "FAIL"
+needs = ["build/fru/final/fru.v", "build/fru/final/chains.tsv", "build/fru/final/fru.odb"]
+
+# The BIST simulation through the TAP, seen to fail when every bank SRAM reads a bit stuck at 1
+[[fault]]
+name = "bist_bank_read_stuck"
+patch = "tests/faults/bank_read_stuck.patch"
+command = "make --no-print-directory sim-bist"
+says = "FAIL"
+needs = ["build/fru/final/fru.v", "build/fru/final/fru.odb"]
+
+# The four-state reset simulation, seen to fail when the AXI write response valid keeps its power-up state
+[[fault]]
+name = "reset_x_held_register"
+build = "python3 scripts/netlist_fault.py build/fru/final/fru.v --hold u_regs.bvalid* --out build/fru/final/fru.v"
+command = "make --no-print-directory sim-reset"
+says = "FAIL"
+needs = ["build/fru/final/fru.v", "build/fru/final/fru.odb"]
+
+# The GDS merge, seen to fail on a DEF with a via that no LEF defines
+[[fault]]
+name = "gds_unknown_via"
+build = "python3 tests/faults/gds_bad_def.py via build/fru/final/fru.def"
+command = "python3 scripts/gds_merge.py --def build/fru/final/fru.def --out build/fru/final/fault.gds"
+says = "FAIL vias"
+needs = ["build/fru/final/fru.def"]
+
+# The outline check, seen to fail on a die that is not the fixed outline
+[[fault]]
+name = "outline_wrong_die"
+build = "python3 tests/faults/outline_bad_def.py die build/fru/final/fru.def"
+command = "python3 scripts/check_outline.py --def build/fru/final/fru.def --stage final"
+says = "FAIL die size"
+needs = ["build/fru/final/fru.def"]
+
+# The clock check, seen to fail on a report whose registers spread beyond the skew limit
+[[fault]]
+name = "clock_skew_over_limit"
+build = "python3 tests/faults/clock_bad_report.py skew build/fru/final/clock_SS.txt"
+command = "python3 scripts/clock_report.py build/fru/final/clock_SS.txt"
+says = "FAIL SS clk skew"
+needs = ["build/fru/final/clock_SS.txt"]
+
+# The hand-off views, seen to fail on a LEF abstract that lost a port
+[[fault]]
+name = "views_lost_port"
+build = "python3 tests/faults/views_drop_port.py build/fru/views/fru.lef"
+command = "make --no-print-directory views-check"
+says = "views: FAIL"
+needs = ["build/fru/views/fru.lef", "build/fru/views/fru.v", "build/fru/views/fru.pins", "build/fru/views/fru.spef",
+  "build/fru/views/fru_SS.lib", "build/fru/views/fru_TT.lib", "build/fru/views/fru_FF.lib", "build/fru/final/fru.odb"]
