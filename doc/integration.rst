@@ -103,8 +103,9 @@ transaction. Software on the chip must not rely on the block's registers while a
 Pins
 ====
 
-The pin order is not fixed yet and will come with the block's LEF. The sides are fixed now. The ingress link is on
-the west edge and the egress link on the east edge. The AXI4-Lite, TAP and scan ports are on the south edge, with
+The pin order is in ``build/fru/views/fru.pins``, which lists every signal port with its edge, layer and
+position, and the LEF abstract gives the same pins. The ingress link is on the west edge and the egress link on
+the east edge. The AXI4-Lite, TAP and scan ports are on the south edge, with
 ``clk`` and ``rst_n`` at its centre.
 
 
@@ -112,7 +113,9 @@ Power
 =====
 
 The block is fed from one bump array at a 50 µm pitch, with VDD and VSS alternating, directly above it. Its own
-mesh runs on M8 and M9. The chip's bump map over the block must match that array. The block takes the whole
+mesh runs on M8 and M9. The chip's bump map over the block must match that array: 7 columns by 5 rows of 16 µm
+pads, the first column centred 12.41 µm and the first row 12.46 µm from the die's south-west corner, with VDD
+on the corner bump (``signoff/fru.bumps.toml`` lists the feed points). The block takes the whole
 static IR drop limit of 3% per rail at 1.25 times the workload's power, because no chip-level grid lies between
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.
@@ -121,13 +124,30 @@ levels, because their drops add.
 Hand-off views
 ==============
 
-The Makefile builds these views of the signed-off block (the README gives the command):
+``make views`` builds these views of the final block under ``build/fru/views``, and ``make gds`` the GDS under
+``build/fru/final``:
 
-* GDS of the block
-* LEF abstract with pins and obstructions
-* Liberty timing models at the sign-off corners
-* the scan- and BIST-inserted netlist
-* SPEF of the routed block
-* the SDC of each mode (func, shift, capture and bist)
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The pin order, these notes and the run records complete the hand-off.
+   * - File
+     - View
+   * - ``fru.gds``
+     - GDS of the block, standard cells as instances, the SRAM macros as their abstracts
+   * - ``fru.lef``
+     - LEF abstract with pins and obstructions
+   * - ``fru_SS.lib``, ``fru_TT.lib``, ``fru_FF.lib``
+     - Liberty timing models, each written with only its corner's libraries loaded, in the func mode
+   * - ``fru.v``
+     - the scan- and BIST-inserted netlist, without tap and fill cells
+   * - ``fru.spef``
+     - parasitics of the routed block, extracted with the platform's rules
+   * - ``fru_func.sdc``, ``fru_shift.sdc``, ``fru_capture.sdc``, ``fru_bist.sdc``
+     - the constraints of each mode as read on the final block
+   * - ``fru.pins``
+     - pin order: every signal port with its edge, layer and position
+
+The Liberty models keep the 5% on-chip variation and the 10% SRAM derate of the constraints. Their SDC port
+budgets carry a reference pin inside the block, the register whose clock arrives nearest the mean. These notes
+and the run records complete the hand-off.

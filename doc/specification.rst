@@ -378,6 +378,27 @@ Capture runs at speed. The clock names and the uncertainties (33 ps for setup, 8
 in all modes. Timing is closed at SS (0.63 V, 100 °C) for setup and at FF for hold, with 5%
 on-chip variation on cells and nets and 10% on the SRAM macros, which have a typical view only.
 
+The layout flow repairs against one more set of constraints, ``constraints/flow.sdc``, which leaves
+``scan_mode`` and ``scan_en`` free at the functional periods, so that one repair sees the functional, capture,
+BIST and shift paths and the shift paths get hold repair. It bounds both test controls by the shift period,
+since ``scan_en`` switches only in shift and ``scan_mode`` is static in every mode.
+
+Clock trees
+-----------
+
+Each clock has its own tree, built after the chains are stitched, with clock wires on M5 and a skew limit of
+50 ps. The ``clk`` tree reaches its registers 300 to 350 ps after the port. The ``s_axi_aclk`` tree, with a few
+hundred registers, came out about 250 ps earlier, which made every path from the register port into the core a
+hold repair. Its root therefore gets delay cells until its mean arrival at the registers is within 10 ps of the
+``clk`` tree's.
+
+The SRAM clock pins are taken off the tree before it is built and each macro gets a clock buffer of its own by
+its clock pin. The buffer is fed from the ``clk`` tree net, within 160 µm, that brings the macro's clock pin
+closest to 40 ps ahead of the mean arrival at the registers that drive its inputs at FF, where the SRAM hold
+binds (see `SRAM hold`_). A feed is tried, timed and replaced until the pin is within 12 ps of that aim. A
+buffer's lead at SS is about 1.6 times its lead at FF, so the lead comes to about 25 to 85 ps at SS, around the
+plan's 50 ps.
+
 
 Test
 ====
@@ -385,11 +406,19 @@ Test
 Scan
 ----
 
-Every register but those of the TAP and the reset synchronizers is a scan flop. The chains are stitched in
-placement order into 16 chains, balanced to within 2% of each other's length. A lockup latch (DLLx1) sits
-wherever a chain passes from one clock tree to another, the ``s_axi_aclk`` domain included. Every clock gate,
-those that synthesis adds included, takes ``scan_en`` at its test enable. The TAP stays out of the chains so that it keeps working during scan. A shift
-simulation through all chains on the final netlist shows that shift works.
+Every register but those of the TAP and the reset synchronizers is a scan flop (38,838 of them). The chains
+are stitched in placement order after the first global placement. The flops are split into a 4 by 4 grid of
+regions with equal counts, one chain per region, so the 16 chains hold 2,427 or 2,428 flops each. Within a
+region the ``clk`` flops come first and the ``s_axi_aclk`` flops last, each in serpentine strips of eight rows.
+A lockup latch (DLLx1, transparent while its clock is low) on the launching clock sits where a chain passes
+from the ``clk`` tree to the ``s_axi_aclk`` tree. Each synchronizer's second stage follows its first, and no
+chain ends on a first stage. Once the clock tree is built, each chain is ordered again by the clock net at its
+flops, so that neighbours in a chain share a leaf and need fewer hold buffers. The order of every chain is
+written to ``chains.tsv`` beside the final netlist.
+
+Every clock gate, those that synthesis adds included, takes ``scan_en`` at its test enable. ``scan_en`` is
+buffered as a tree. The TAP stays out of the chains so that it keeps working during scan. A shift simulation
+through all chains on the final netlist shows that shift works.
 
 Memory BIST
 -----------
@@ -465,8 +494,8 @@ Floorplan
 =========
 
 The outline is a rectangle at 1.5:1 with its long axis east-west. It is sized for 54% utilization, counted as
-the standard-cell area after placement (before the clock tree) plus the macro area, over the core area. Until RTL
-freeze it is sized from each synthesized netlist, and it is fixed at RTL freeze (see `Outline`_).
+the standard-cell area after placement (before the clock tree) plus the macro area, over the core area. It was
+sized from each synthesized netlist until RTL freeze and is now fixed (see `Outline`_ and `RTL freeze`_).
 
 The eight bank macros (16.72 by 84 µm, pins on one long edge on M4) stand in a row along the north edge as four
 mirrored pairs. Each pair faces a shared pin channel that holds both merge pipelines' SRAM-side logic. The lane
@@ -479,11 +508,20 @@ VSS alternating. Each bump feeds the mesh over its pad footprint with M9 straps 
 the M4 supply pins of all macros. The mesh is sized from an early power estimate.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at the commit that fixed the outline. The outline above, the parameters (``NUM_BANKS`` 8,
+``VOQ_DEPTH`` 2, ``WINDOW_DEPTH`` 8, ``DRAIN_GROUP`` 8) and the RTL under ``rtl/`` change from here on only for
+a reason that a report, a review or a failing test gives, and the record of such a change names it. At freeze the
+testbench covers 99.18% of the RTL's lines and 98.92% of its branches, and CI runs the coverage check from now on.
+
+
 Budgets
 =======
 
-None of these figures is measured yet. Each is the target, and the last column names the run that will measure
-it.
+Each row gives the target and the run that measures it. The measured figures and the runs that gave them are in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +614,38 @@ and at 1.5:1 this gives a core of about 283 by 188 µm. With 9,000 µm² of cell
 The first synthesis held 39,300 registers, more than this count, mostly in the bank pipelines and the packer.
 With the inferred clock gates it gives 131,201 cells and 40,828 registers at eight banks. Six banks gave
 149,000 cells and ten 222,000 before clock gating, and six banks fall below the sustained figure (2.1 to 2.8
-updates per cycle in the queue model), so the design keeps eight. After placement (run p8) the standard cells
-take 26,354 µm² and the die is 342.7 by 228.7 µm at 53.6% utilization. The outline is still sized from each
-netlist and is fixed at RTL freeze.
+updates per cycle in the queue model), so the design keeps eight.
+
+The outline is fixed from the placed netlist of the frozen RTL (run p10): 125,680 synthesized cells and 38,900
+registers, which take 25,322 µm² of standard cells and taps after placement and before the clock tree. With the
+macros that is 39,670 µm², and at 54% the core area is
+
+.. math::
+
+   A = \frac{25{,}322 + 14{,}348}{0.54} \approx 73{,}463\ \mu m^2
+
+With the 2.16 µm margin around the core and the die at 1.5:1, the core height comes to 817 rows of 0.27 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * -
+     - Width (µm)
+     - Height (µm)
+     - Area (µm²)
+   * - Core
+     - 333.018
+     - 220.590
+     - 73,460
+   * - Die
+     - 337.338
+     - 224.910
+     - 75,871
+
+The die is 1.4999 times as wide as it is high. Placed on this outline (run p11), the same netlist takes
+25,294 µm² at 53.96% utilization. ``flow/config.tcl`` holds the outline, and the floorplan script prints the
+utilization that each new netlist would give on it.
 
 The bank row is 134 µm of macro width plus four pin channels, and its 84 µm height leaves about 100 µm of the
 core height for the lane band, the staging macros (46.8 µm) and the south band. The west and east edges each
@@ -650,7 +717,8 @@ register's clock-to-output and wire. No chain of hold buffers is then needed in 
 The offset moves 50 ps from the input path to the read path. The input path loses it, which it can afford,
 because the macro inputs come straight from registers and have about 1,111 - 33 - 50 - 50 = 978 ps for
 clock-to-output and wire. The read path gains it, which helps the tight compare and add stage after the SRAM.
-The hold at FF after the clock tree is checked by sign-off.
+The hold at FF after the clock tree is checked by sign-off, and the offset of each macro by the project's clock
+report.
 
 IR drop
 -------
@@ -665,5 +733,9 @@ Static drop is linear in the load current, so at the workload's own power the li
 and sign-off checks that figure at SS, with the SRAMs at the required 4.0 mW per bank macro and 3.0 mW per staging
 macro (38 mW in all). The block is fed from bumps directly above it, with no chip-level grid in between, and
 therefore takes the whole limit. At a 50 µm pitch about fifteen bumps lie over the block, seven or eight per rail,
-which is why each bump feeds the mesh over its whole footprint. The mesh is sized from an early power estimate, and
-the drop is not yet measured.
+which is why each bump feeds the mesh over its whole footprint. The mesh is sized from an early power estimate.
+
+The bump array is taken as 7 columns by 5 rows on the 50 µm pitch, VDD and VSS alternating, with each 16 µm pad
+column centred between a VSS strap and the VDD strap east of it on M9. Each bump feeds its rail at three points on
+its strap under the pad. ``scripts/bump_map.py`` writes these feed points from the power grid's DEF into
+``signoff/fru.bumps.toml``, which sign-off reads as its supply sources.
