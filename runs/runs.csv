@@ -12,3 +12,4 @@ p10,place,RTL of commit edbba96 (make timing; same as p9),152904,25322,53.63,62.
 p11,place,same RTL on the outline fixed at RTL freeze (333.018 x 220.590 um core),152838,25294,53.96,69.7,0.0,69.7,69.7,3348.2,not timed,not routed,not routed,die 337.338 x 224.910 um (1.4999:1); SLVT 4.25%
 l1,route,p10 placement; stitched; clock tree; routed; filled (flow constraints: every mode at once),170446,27071,56.3,54.9,0.0,,,,3.6,0,0,9224 hold buffers after the tree (5734 on scan inputs) and 4630 at global route; AXI tree 250 ps ahead of the core tree; 1002195 fill cells
 l2,route,p11 placement; AXI tree balanced; chains ordered by clock leaf; decap fill,163330,26543,56.0,58.4,0.0,,,,5.4,0,0,3654 hold buffers after the tree and 3237 at global route; 212889 fill cells; first full sign-off run (s2)
+s2,signoff,make signoff on a clean clone of commit 0f4dd79 (SIGNOFF_ARGS=--record); final DEF identical to run l4,163472,26515,55.63,61.7,0.0,61.7,61.7,3070.5,3.6,0,0,sign-off: setup at SS and hold at FF met in all four modes; IR drop 3.21% VDD and 2.94% VSS against 2.4 (fail); LVS and routing pass; own checks: scan shift; BIST 3349 cycles; reset; SLVT 4.61%; outline pass; SRAM lead of bank 4 at FF 17.8 ps against 20 (fail)
