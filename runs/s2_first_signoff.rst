@@ -49,13 +49,19 @@ slack          PASS      84 of 84: setup at SS +61.7 ps (func, capture, bist), +
 corners        PASS      one set of RC rules serves the slow and the fast corner
 routing        PASS      6 of 6
 gatesim        PASS      24 of 24, synthesized and final netlists from three random starts and all ones
+drc            PASS      3 of 3, the flow's KLayout deck on the sampled windows, nothing beyond a stock block's
+mutants        PASS      2 of 2
 antenna        N/A       the kit has no antenna rules
 =============  ========  ================================================================================
 
-The constraint audits (sdc, constrained, exceptions), drc, clocks, mutants, faults, goals and record had not
-finished 2 hours 35 minutes into the run, when this record was written. The early run on the same placement
-(commit 0be598d, CI's ``signoff_early`` step) passed sdc 40 of 40, constrained 33 of 33 and exceptions 3 of 3,
-and the CI run passed the mutants. Run s1 was stopped before it reached any of them.
+The constraint audits (sdc, constrained, exceptions) had finished func and shift and were still running capture and
+bist when this record was written, 3 hours 25 minutes into the run, and clocks, faults, goals and record had not
+run. Work stopped before the run ended, so run s2 has no verdict. The early run on the same placement (commit
+0be598d, CI's ``signoff_early`` step) passed sdc 40 of 40, constrained 33 of 33 and exceptions 3 of 3. Two of
+the ten fault entries of commit 0f4dd79 name files that were left out of that commit
+(``tests/faults/chain_short.py`` and ``tests/faults/bank_read_stuck.patch``, committed in e8bdada), so the faults
+check of a clone of 0f4dd79 cannot plant them. Run faults1, on the working tree with both files and the layout of
+run l2, caught all eight faults.
 
 The project's own checks
 ------------------------
@@ -80,3 +86,6 @@ The IR drop is the first measurement of the grid. The SRAM lead of bank 4 was ai
 tree was built and came out at 17.8 ps after routing, because hold repair and extraction moved the arrivals at
 its driving registers. Both stand in ``signoff/pending`` with these figures.
 
+A second grid, with the M5, M6 and M7 straps about twice as wide (0.216, 0.544 and 1.056 µm), was taken through
+routing in a scratch clone (setup +42.9 ps and hold +3.4 ps in the flow's own timing) but its power and drop run
+had not finished when work stopped. It is not committed, and it is the next attempt at the IR drop.

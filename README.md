@@ -20,12 +20,11 @@ tree. Later RTL changes need a reason from a report, a review or a failing test.
 
 The design is not signed off. Run s2, `make signoff` on a clean clone of commit 0f4dd79, took the RTL to a routed
 and filled GDS in 17 minutes and ran the sign-off command on all four modes at SS, TT and FF. Setup and hold are
-met in every mode, and LVS, routing, equivalence with the RTL, the gate-level testbench and the power run pass.
-The static IR drop misses its limit, and the project's clock check finds one SRAM clocked too little ahead of its
-drivers at FF. When this README was written, 2 hours 35 minutes into the run, the command was still running the
-constraint audits (sdc, constrained, exceptions), DRC, its clock check, the mutants and the faults, so run s2
-has no verdict yet. The constraint audits passed in the early run on the same placement and the mutants in CI,
-but DRC and the clock check have not judged a layout of this design yet. Every known miss is listed in
+met in every mode, and DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants and the
+power run pass. The static IR drop misses its limit, and the project's clock check finds one SRAM clocked too
+little ahead of its drivers at FF. The run had not reached its verdict when work on it stopped, 3 hours 25 minutes
+in: the constraint audits of capture and bist were still running, and the clock, fault, goal and record checks
+had not run. The constraint audits passed in the early run on the same placement. Every known miss is listed in
 `signoff/pending` and in the table below, and `runs/s2_first_signoff.rst` gives each check's verdict.
 
 | target | specification | measured | source |
@@ -42,6 +41,7 @@ but DRC and the clock check have not judged a layout of this design yet. Every k
 | Static IR drop | 2.4% at workload power (3% at 1.25 times) | 3.21% on VDD, 2.94% on VSS: **missed** | run s2, sign-off `ir` |
 | SRAM clock lead | about 50 ps ahead of the driving registers | 23.7 to 85.1 ps at SS, 17.8 to 43.5 ps at FF: bank 4 misses the project's floor of 20 ps at FF | run s2, `make clock-check` |
 | Routing | signals on M1 to M7 | no overflow, no router violation, no antenna rule in the kit | run s2 |
+| DRC and LVS | nothing beyond a stock block's markers | DRC 3 of 3 and LVS 7 of 7 pass, the SRAMs as black boxes | run s2, sign-off |
 
 The testbench figures come from `tests/run_bench.sh` on the frozen RTL. The second, dilute workload of 1,085 atoms
 gives 3.546 updates per cycle and is not a target. `runs/runs.csv` holds the table of runs and `runs/` a record of
@@ -73,9 +73,9 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   measurement. Both rows stand in `signoff/pending`.
 - The SRAM clock of bank 4 leads its driving registers by 17.8 ps at FF, under the project's own floor of
   20 ps, after three aims were tried (`signoff/pending`). Sign-off's hold check at the SRAM inputs passes.
-- A full sign-off run takes about two and a half hours on this machine, most of it in twelve timing sessions of
+- A full sign-off run takes over three and a half hours on this machine, most of it in twelve timing sessions of
   about 17 minutes each and four constraint audits of about an hour each, which the command runs three or four
-  at a time for memory.
+  at a time for memory. Run s2 did not finish within the session.
 - CI took 30.5 minutes on a clean clone of commit 0be598d with four cores and a sign-off run beside it (6 passed,
   0 failed); the early sign-off step alone took 25 minutes.
 
