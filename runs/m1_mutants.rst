@@ -43,10 +43,22 @@ After the additions the default draw catches 29 of 30 and 18 of 20 (pass). The t
 - 109: the held value of the drain flag is read only together with a valid flag that every branch
   which leaves it unassigned clears.
 
-A second draw (``--seed 2``) catches 25 of 30 and 20 of 20, one under the bar. Its survivors change
-only the order of lanes at a bank (free by the interface), the number of SRAM visits within the
+A second draw (``--seed 2``) caught 25 of 30 and 20 of 20 on that RTL, one under the bar. Its survivors
+changed only the order of lanes at a bank (free by the interface), the number of SRAM visits within the
 interface's bounds, the BIST's address order, a clock gate's power, or a BIST mismatch bit. The last
 kind can only be shown with a faulty memory. The bank SRAM model has since taken a stuck-at-1 read
-fault that the bist run switches on, and that run now requires all eight bank FAIL bits; a compare that
-ignores the faulty byte fails it. The staging model has no such switch, so its two FAIL bits are never
-seen set, which the README lists. The mutant draws above were not rerun after this change.
+fault that the bist run switches on, and that run requires all eight bank FAIL bits; a compare that
+ignores the faulty byte fails it. The staging model takes the same kind of fault, and the bist run
+then requires exactly the two staging FAIL bits; a staging compare that ignores the faulty bit fails
+it (two errors in the bist run).
+
+The second draw was run again on the frozen RTL with these tests (``signoff run --only mutants --seed 2``,
+run m2): it passes with 26 of 30 and 20 of 20. Its four survivors:
+
+- ``fru_bank_window.sv``: an ID compare of bank 3's window stuck at 0, so one entry never takes a
+  merge. The sums stay exact and only the SRAM traffic grows, which the testbench does not count per
+  bank.
+- ``fru_xbar.sv``: bank 7's priority lane register stuck at 1, which changes only the order in which
+  that bank takes lanes.
+- ``fru_sram_bank.sv``: bank 6's BIST address bit 4 inverted, which changes only the March order.
+- ``fru_clock_gate.sv``: the packer's clock gate test enable stuck at 1, which costs power only.

@@ -2008,6 +2008,20 @@ module fru_tb;
       read_expect(REG_BIST_RESULT, 32'h0003_03FF, 32'h0001_00FF, "BIST_RESULT after a run with faulty banks");
       queue_small_step(200, 20);
       run_step(5000, "step after a failing BIST");
+
+      // A stuck-at-1 read bit in both staging macros fails exactly the two staging bits
+      fru_sram_probe_pkg::stage_read_stuck_one = 256'h1 << 141;
+      tap_ir(IR_MBIST_START);
+      tap_ir(IR_MBIST_STATUS);
+      tap_poll_status(40, status, polls, done_cycle);
+      check(status[10] && status[9:0] == 10'h300 && !status[12] && !status[11],
+            $sformatf("MBIST_STATUS %04h with a stuck read bit in both staging macros, expected 0700", status));
+      tap_ir(IR_BYPASS);
+      fru_sram_probe_pkg::stage_read_stuck_one = '0;
+      wait_ready(8000);
+      read_expect(REG_BIST_RESULT, 32'h0003_03FF, 32'h0001_0300, "BIST_RESULT after a run with faulty staging macros");
+      queue_small_step(200, 20);
+      run_step(5000, "step after a BIST that failed the staging macros");
     endtask
 
     task automatic run_resets();

@@ -14,7 +14,8 @@ module fakeram7_64x256 (
   // Read the old word on every access, write plainly
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      // Apply the testbench's stuck-at-1 read fault, off unless a run sets it
+      rd_out <= mem[addr_in] | fru_sram_probe_pkg::stage_read_stuck_one;
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

@@ -1,4 +1,4 @@
-// Bank SRAM probe and fault switch
+// SRAM probe and fault switches
 
 package fru_sram_probe_pkg;
 
@@ -11,5 +11,8 @@ package fru_sram_probe_pkg;
 
   // Set by the testbench: read data bits that every bank macro returns stuck at 1
   logic [127:0]    bank_read_stuck_one = '0;
+
+  // Set by the testbench: read data bits that both staging macros return stuck at 1
+  logic [255:0]    stage_read_stuck_one = '0;
 
 endpackage
