@@ -505,7 +505,8 @@ and the packer lies west of them. Registers, TAP, BIST and the south-edge pins s
 
 Signals use M1 to M7, and M8 and M9 carry the power mesh. The bumps are one array at a 50 µm pitch with VDD and
 VSS alternating. Each bump feeds the mesh over its pad footprint with M9 straps under it, and the grid reaches
-the M4 supply pins of all macros. The mesh is sized from an early power estimate.
+the M4 supply pins of all macros. The mesh was sized from an early power estimate and widened on M8 and M9
+after the first drop analysis (see *Budgets*).
 
 
 RTL freeze
@@ -733,9 +734,16 @@ Static drop is linear in the load current, so at the workload's own power the li
 and sign-off checks that figure at SS, with the SRAMs at the required 4.0 mW per bank macro and 3.0 mW per staging
 macro (38 mW in all). The block is fed from bumps directly above it, with no chip-level grid in between, and
 therefore takes the whole limit. At a 50 µm pitch about fifteen bumps lie over the block, seven or eight per rail,
-which is why each bump feeds the mesh over its whole footprint. The mesh is sized from an early power estimate.
+which is why each bump feeds the mesh over its whole footprint.
+
+The first grid, with M8 and M9 straps of 1.6 µm on a 25 µm pitch, dropped 3.21% on VDD and 2.94% on VSS
+(run s2). Most of that drop lay in the spread of each bump's current across M8 and M9, which the straps' sheet
+resistance sets, so both layers now take the deck's maximum width of 2.0 µm on a 12.5 µm pitch. That gives
+them 2.5 times the conductance of the first grid without taking a signal track, because signals stay on M7 and
+below. The M5 to M7 straps are unchanged. With this grid the drop is 2.07% on VDD and 1.49% on VSS (run ir2,
+sign-off's power and drop checks on the layout that ``make`` builds).
 
 The bump array is taken as 7 columns by 5 rows on the 50 µm pitch, VDD and VSS alternating, with each 16 µm pad
-column centred between a VSS strap and the VDD strap east of it on M9. Each bump feeds its rail at three points on
-its strap under the pad. ``scripts/bump_map.py`` writes these feed points from the power grid's DEF into
-``signoff/fru.bumps.toml``, which sign-off reads as its supply sources.
+column centred between a VSS strap and the VDD strap east of it on M9. Each bump feeds its rail at eight points
+2 µm apart along its strap under the pad. ``scripts/bump_map.py`` writes these feed points from the power grid's
+DEF into ``signoff/fru.bumps.toml``, which sign-off reads as its supply sources.

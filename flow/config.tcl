@@ -39,14 +39,17 @@ set pin_ver_layers {M5 M7}
 set scan_exclude {u_core_reset.* u_axi_reset.*}
 
 # Power grid
-# Straps are given as width, pitch and offset in um. M5 and M6 follow the platform's own grid, M7 to M9
-# take the widths that passed the layout deck, and M9 has a strap pair under every 50 um bump column.
+# Straps are given as width, pitch and offset in um. M5 and M6 follow the platform's own grid, and M7
+# takes the width that passed the layout deck.
+# M8 and M9 carry the current from the bumps across the block, and most of the static drop lay in them.
+# They take the deck's maximum width of 2 um on a quarter of the bump pitch, so a strap pair lies under
+# every 16 um pad.
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.3}
 set m6_strap {0.288 5.4 0.513}
 set m7_strap {0.544 10.8 1.0}
-set m8_strap {1.6 25.0 4.0}
-set m9_strap {1.6 25.0 4.0}
+set m8_strap {2.0 12.5 4.0}
+set m9_strap {2.0 12.5 4.0}
 # Cut pitches that keep the via arrays between straps within the deck's spacing.
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

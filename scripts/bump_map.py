@@ -9,8 +9,8 @@ from collections import defaultdict
 # Bump array
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
-# Feed points on each strap under a pad, from its centre
-FEED_OFFSETS = (-6.0, 0.0, 6.0)
+# Feed points along each strap under a pad, from its centre, 2 um apart over the pad
+FEED_OFFSETS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 STRAP_LAYER = "M9"
 
 
