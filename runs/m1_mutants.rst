@@ -56,8 +56,11 @@ The second draw was run again on the frozen RTL with these tests (``signoff run 
 run m2): it passes with 26 of 30 and 20 of 20. Its four survivors:
 
 - ``fru_bank_window.sv``: an ID compare of bank 3's window stuck at 0, so one entry never takes a
-  merge. The sums stay exact and only the SRAM traffic grows, which the testbench does not count per
-  bank.
+  merge. The sums stay exact and only the SRAM traffic grows. The overflow run now sends the same long
+  burst of colliding atoms to each bank alone, from idle, in two patterns (four atoms for 64 updates,
+  five for 128), and requires every bank's COLLISIONS to equal bank 0's. With the compare of any one of
+  the eight entries of bank 3 stuck at 0, written by hand into a copy of the RTL, the run fails in one or
+  both patterns (for entry 0, 16 against 15 and 24 against 25).
 - ``fru_xbar.sv``: bank 7's priority lane register stuck at 1, which changes only the order in which
   that bank takes lanes.
 - ``fru_sram_bank.sv``: bank 6's BIST address bit 4 inverted, which changes only the March order.

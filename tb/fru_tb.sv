@@ -2376,6 +2376,9 @@ module fru_tb;
       int extra;
       logic [23:0] id;
       logic [31:0] value;
+      logic [31:0] first;
+      int atoms;
+      int length;
       power_on();
       bank = 3;
       for (int round = 0; round < 2; round++) begin
@@ -2482,6 +2485,38 @@ module fru_tb;
         note($sformatf("COLLISIONS[%0d] %0d after a burst of 16", b, value));
         check(value >= 32'd1 && value <= 32'd8,
               $sformatf("COLLISIONS[%0d] %0d after a burst of 16 updates, expected 1 to 8", b, value));
+      end
+
+      // Send a long burst of colliding atoms in turn to one bank at a time, each from idle. Every window entry
+      // then holds one of them in turn, and a bank that fails to merge into any one of its entries makes more
+      // SRAM updates than the others, whose identical bursts give identical counts. Two bursts of different
+      // lengths and atom counts reach every entry between them.
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        atoms = pattern == 0 ? 4 : 5;
+        length = pattern == 0 ? 64 : 128;
+        clear_counters();
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          for (int way = 0; way < 4; way++) begin
+            queue_update(atom_at(43 + pattern, b, 30 + b, way), small_force(), small_force(), small_force());
+            queue_slots(1'b0, 20);
+          end
+          for (int i = 0; i < length; i++) begin
+            queue_update(atom_at(43 + pattern, b, 30 + b, 4 + i % atoms), small_force(), small_force(),
+                         small_force());
+          end
+          queue_slots(1'b0, 0);
+          queue_slots(1'b0, 200);
+        end
+        queue_end_step(0);
+        run_step(10000, $sformatf("bursts of %0d colliding atoms, one bank at a time", atoms));
+        read_reg(REG_COLLISIONS, first);
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          read_reg(REG_COLLISIONS + 12'(4 * b), value);
+          note($sformatf("COLLISIONS[%0d] %0d after a lone burst of %0d", b, value, length));
+          check(value == first && value >= 32'd1 && value <= 32'(length / 2),
+                $sformatf("COLLISIONS[%0d] %0d after a lone burst of %0d updates, expected that of bank 0 (%0d)",
+                          b, value, length, first));
+        end
       end
       check_credits_home("overflow");
     endtask
