@@ -113,9 +113,9 @@ Power
 =====
 
 The block is fed from one bump array at a 50 µm pitch, with VDD and VSS alternating, directly above it. Its own
-mesh runs on M8 and M9. The chip's bump map over the block must match that array: 7 columns by 5 rows of 16 µm
-pads, the first column centred 12.41 µm and the first row 12.46 µm from the die's south-west corner, with VDD
-on the corner bump (``signoff/fru.bumps.toml`` lists the feed points). The block takes the whole
+mesh runs on M8 and M9, with 2 µm straps on a 12.5 µm pitch in each layer. The chip's bump map over the block
+must match that array: 7 columns by 5 rows of 16 µm pads, the first column centred 9.29 µm and the first row
+12.46 µm from the die's south-west corner, with VDD on the corner bump (``signoff/fru.bumps.toml`` lists the feed points). The block takes the whole
 static IR drop limit of 3% per rail at 1.25 times the workload's power, because no chip-level grid lies between
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.

@@ -60,8 +60,9 @@ run m2): it passes with 26 of 30 and 20 of 20. Its four survivors:
   burst of colliding atoms to each bank alone, from idle, in two patterns (four atoms for 64 updates,
   five for 128), and requires every bank's COLLISIONS to equal bank 0's. With the compare of any one of
   the eight entries of bank 3 stuck at 0, written by hand into a copy of the RTL, the run fails in one or
-  both patterns (for entry 0, 16 against 15 and 24 against 25).
-- ``fru_xbar.sv``: bank 7's priority lane register stuck at 1, which changes only the order in which
-  that bank takes lanes.
+  both patterns (for entry 0, 16 against 15 and 24 against 25). The second draw, run again with this test
+  (run m3), catches this mutant and the next one: 28 of 30 and 20 of 20.
+- ``fru_xbar.sv``: bank 7's priority lane register stuck at 1, which changes the order in which that
+  bank takes lanes and, with it, the timing of its merges. The lone bursts above catch it.
 - ``fru_sram_bank.sv``: bank 6's BIST address bit 4 inverted, which changes only the March order.
 - ``fru_clock_gate.sv``: the packer's clock gate test enable stuck at 1, which costs power only.
