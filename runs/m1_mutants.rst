@@ -64,5 +64,8 @@ run m2): it passes with 26 of 30 and 20 of 20. Its four survivors:
   (run m3), catches this mutant and the next one: 28 of 30 and 20 of 20.
 - ``fru_xbar.sv``: bank 7's priority lane register stuck at 1, which changes the order in which that
   bank takes lanes and, with it, the timing of its merges. The lone bursts above catch it.
-- ``fru_sram_bank.sv``: bank 6's BIST address bit 4 inverted, which changes only the March order.
+- ``fru_sram_bank.sv``: bank 6's BIST address bit 4 inverted, which changes only the March order. The
+  SRAM models now count, while the testbench watches, every access that does not step to the same, the
+  next or the previous address, and the bist run requires none in its first run. With bit 4 of the BIST
+  address inverted at every bank by hand, that run counts 752.
 - ``fru_clock_gate.sv``: the packer's clock gate test enable stuck at 1, which costs power only.

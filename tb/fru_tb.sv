@@ -1831,12 +1831,17 @@ module fru_tb;
       int waited;
       power_on();
 
-      // Run BIST on an idle block
+      // Run BIST on an idle block, with each macro's March elements stepping through its addresses in order
       writes_before = longint'(fru_sram_probe_pkg::bank_writes);
+      fru_sram_probe_pkg::address_order_breaks = 0;
+      fru_sram_probe_pkg::address_order_watch = 1'b1;
       tap_ir(IR_MBIST_START);
       start_cycle = tap_update_cycle;
       tap_ir(IR_MBIST_STATUS);
       tap_poll_status(40, status, polls, done_cycle);
+      fru_sram_probe_pkg::address_order_watch = 1'b0;
+      check(fru_sram_probe_pkg::address_order_breaks == 0,
+            $sformatf("%0d BIST accesses left the address order", fru_sram_probe_pkg::address_order_breaks));
       if (done_cycle < 0 || !status[10]) begin
         error($sformatf("BIST did not finish within 40 status captures (%04h)", status));
       end else begin

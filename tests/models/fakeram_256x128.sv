@@ -11,6 +11,25 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
+  logic [7:0]   previous_addr;
+  logic         previous_valid;
+
+  // Count accesses that leave the address order while the testbench watches it
+  always @(posedge clk) begin
+    if (!fru_sram_probe_pkg::address_order_watch) begin
+      previous_valid <= 1'b0;
+    end else if (ce_in) begin
+      if (previous_valid && addr_in != previous_addr && addr_in != previous_addr + 1'b1 &&
+          addr_in != previous_addr - 1'b1) begin
+        /* verilator lint_off BLKSEQ */
+        fru_sram_probe_pkg::address_order_breaks = fru_sram_probe_pkg::address_order_breaks + 1;
+        /* verilator lint_on BLKSEQ */
+      end
+      previous_addr <= addr_in;
+      previous_valid <= 1'b1;
+    end
+  end
+
   // Read the old word on every access, write plainly
   always @(posedge clk) begin
     if (ce_in) begin

@@ -15,4 +15,8 @@ package fru_sram_probe_pkg;
   // Set by the testbench: read data bits that both staging macros return stuck at 1
   logic [255:0]    stage_read_stuck_one = '0;
 
+  // Set by the testbench while every access must step to the same, the next or the previous address
+  bit              address_order_watch = 1'b0;
+  int unsigned     address_order_breaks = 0;
+
 endpackage
