@@ -67,5 +67,9 @@ run m2): it passes with 26 of 30 and 20 of 20. Its four survivors:
 - ``fru_sram_bank.sv``: bank 6's BIST address bit 4 inverted, which changes only the March order. The
   SRAM models now count, while the testbench watches, every access that does not step to the same, the
   next or the previous address, and the bist run requires none in its first run. With bit 4 of the BIST
-  address inverted at every bank by hand, that run counts 752.
-- ``fru_clock_gate.sv``: the packer's clock gate test enable stuck at 1, which costs power only.
+  address inverted at every bank by hand, that run counts 752. The second draw, run again with this
+  check (run m4), catches 29 of 30 and 20 of 20.
+- ``fru_clock_gate.sv``: the packer's clock gate test enable stuck at 1, which costs power only. It is
+  the one survivor of run m4. The registers behind that gate also hold their value by their own enable,
+  so a clock that always runs changes no output, and sign-off's own cell model of the clock gate, not the
+  testbench's, runs in the mutant check, so a probe in the project's model would not see it.
