@@ -13,3 +13,6 @@ p11,place,same RTL on the outline fixed at RTL freeze (333.018 x 220.590 um core
 l1,route,p10 placement; stitched; clock tree; routed; filled (flow constraints: every mode at once),170446,27071,56.3,54.9,0.0,,,,3.6,0,0,9224 hold buffers after the tree (5734 on scan inputs) and 4630 at global route; AXI tree 250 ps ahead of the core tree; 1002195 fill cells
 l2,route,p11 placement; AXI tree balanced; chains ordered by clock leaf; decap fill,163330,26543,56.0,58.4,0.0,,,,5.4,0,0,3654 hold buffers after the tree and 3237 at global route; 212889 fill cells; first full sign-off run (s2)
 s2,signoff,make signoff on a clean clone of commit 0f4dd79 (SIGNOFF_ARGS=--record); final DEF identical to run l4,163472,26515,55.63,61.7,0.0,61.7,61.7,3070.5,3.6,0,0,sign-off: setup at SS and hold at FF met in all four modes; IR drop 3.21% VDD and 2.94% VSS against 2.4 (fail); LVS and routing pass; own checks: scan shift; BIST 3349 cycles; reset; SLVT 4.61%; outline pass; SRAM lead of bank 4 at FF 17.8 ps against 20 (fail)
+s3,signoff,make signoff on a clean clone of commit fc25d21; final DEF identical to run s2,163472,26515,55.63,,,,,,,0,,stopped 40 minutes into the sign-off command to make way for run s4 on the widened grid; no verdict
+ir2,route,commit ca1af15 (M8 and M9 straps 2.0 um on a 12.5 um pitch; eight feed points a bump); flow timing after routing,163109,26495,55.60,33.7,0.0,,,,5.6,0,0,sign-off power; IR drop 2.07% VDD and 1.49% VSS against 2.4 (pass); DRC 3 of 3 on 157 sampled windows
+s4,signoff,make signoff on a clean clone of commit ca1af15 (SIGNOFF_ARGS=--record); final DEF identical to run ir2,163109,26495,55.60,54.0,0.0,54.0,54.0,3066.3,3.5,0,0,SIGNOFF FAIL: 25 checks pass (IR 2.07% VDD and 1.49% VSS; setup and hold met in all four modes; DRC; LVS); sdc; constrained; exceptions and clocks stopped by the 60 minute time-out of the func audit; own checks: scan shift; BIST 3349 cycles; reset; SLVT 4.34%; outline pass; SRAM lead of bank 4 at FF 18.0 ps against 20 (fail)

@@ -6,6 +6,9 @@ design = "design.json"
 # Flat fru, with s_axi_aclk at half the core clock and the same origin
 related_clocks = [["clk", "s_axi_aclk"]]
 
+# The constraint audit of one mode takes about an hour at this size, the command's own time-out.
+patience = 3
+
 [files]
 synth = "build/fru/synth/fru.v"
 def = "build/fru/final/fru.def"

@@ -8,7 +8,7 @@ a March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed design](doc/images/fru_final.png)
 
-The picture shows the routed and filled design of run s2: the eight bank SRAMs in four mirrored pairs along the
+The picture shows the routed and filled design of run s4: the eight bank SRAMs in four mirrored pairs along the
 north edge, the two staging SRAMs in the south-east, ingress pins on the west edge and egress pins on the east
 edge.
 
@@ -18,30 +18,33 @@ The RTL is frozen (specification, section *RTL freeze*), and the outline is fixe
 337.338 by 224.910 µm (core 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock
 tree. Later RTL changes need a reason from a report, a review or a failing test.
 
-The design is not signed off. Run s2, `make signoff` on a clean clone of commit 0f4dd79, took the RTL to a routed
-and filled GDS in 17 minutes and ran the sign-off command on all four modes at SS, TT and FF. Setup and hold are
-met in every mode, and DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants and the
-power run pass. The static IR drop misses its limit, and the project's clock check finds one SRAM clocked too
-little ahead of its drivers at FF. The run had not reached its verdict when work on it stopped, 3 hours 25 minutes
-in: the constraint audits of capture and bist were still running, and the clock, fault, goal and record checks
-had not run. The constraint audits passed in the early run on the same placement. Every known miss is listed in
-`signoff/pending` and in the table below, and `runs/s2_first_signoff.rst` gives each check's verdict.
+The design is not signed off. Run s4, `make signoff` on a clean clone of commit ca1af15, took the RTL to a routed
+and filled GDS and the hand-off views in 18 minutes and ran the sign-off command on all four modes at SS, TT and FF
+for 3 hours 47 minutes. Its verdict is SIGNOFF FAIL. Twenty-five checks pass, among them setup and hold in every
+mode, the static IR drop, DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants, the
+goals and the planted faults. The four checks that read the constraint audits (sdc, constrained, exceptions and
+clocks) failed without a finding, because the functional mode's audit was stopped at the command's 60-minute
+time-out on a busy machine. The configuration now sets `patience = 3`, and those four checks are to be run again
+on the same layout. The project's own checks pass except the clock check, where one SRAM is clocked too little
+ahead of its drivers at FF. `runs/s4_signoff.rst` gives each check's verdict, and every known miss is listed in
+`signoff/pending` and in the table below. Commits after ca1af15 change the testbench, its SRAM models, the records
+and the sign-off time-out, not the layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns in every mode | +61.7 ps in func, capture and bist; +3,070.5 ps in shift (10 ns) | run s2, sign-off on extracted parasitics |
-| Hold at FF | no violation in any mode | +3.6 ps in func, bist and shift; +8.1 ps in capture | run s2, sign-off |
+| Core clock, setup at SS | 1.111 ns in every mode | +54.0 ps in func, capture and bist; +3,066.3 ps in shift (10 ns) | run s4, sign-off on extracted parasitics |
+| Hold at FF | no violation in any mode | +3.5 ps in func, bist and shift; +4.9 ps in capture | run s4, sign-off |
 | Sustained throughput | 3.4 updates per cycle or more | 3.672 (drain 1,405 cycles beside it) | testbench run `workload` |
 | Latency, ingress port to bank write | 10 cycles at most | 7 | testbench run `latency` |
-| BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 on the final netlist, all ten FAIL bits clear (2,564 in the controller) | run s2, `make sim-bist`; testbench run `bist` |
-| Scan | 16 chains within 2%, lockup latches between trees | 16 chains of 2,427 or 2,428 flops (0.04%), one lockup latch; shift passes through every chain of the final netlist | run s2, `make sim-scan` |
-| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,680 synthesized; 152,535 logic cells in the final layout | run s2 |
-| SLVT share | 25% of cells at most | 4.61% | run s2, `scripts/slvt_share.py` on the final DEF |
-| Outline | 1.5:1, 54% utilization | 1.4999:1, 53.96% before the tree, 55.63% final | run s2, `make outline-check` |
-| Static IR drop | 2.4% at workload power (3% at 1.25 times) | 3.21% on VDD, 2.94% on VSS: **missed** | run s2, sign-off `ir` |
-| SRAM clock lead | about 50 ps ahead of the driving registers | 23.7 to 85.1 ps at SS, 17.8 to 43.5 ps at FF: bank 4 misses the project's floor of 20 ps at FF | run s2, `make clock-check` |
-| Routing | signals on M1 to M7 | no overflow, no router violation, no antenna rule in the kit | run s2 |
-| DRC and LVS | nothing beyond a stock block's markers | DRC 3 of 3 and LVS 7 of 7 pass, the SRAMs as black boxes | run s2, sign-off |
+| BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 on the final netlist, all ten FAIL bits clear (2,564 in the controller) | run s4, `make sim-bist`; testbench run `bist` |
+| Scan | 16 chains within 2%, lockup latches between trees | 16 chains of 2,427 or 2,428 flops (0.04%), one lockup latch; shift passes through every chain of the final netlist | run s4, `make sim-scan` |
+| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,670 synthesized; 152,172 logic cells in the final layout | run s4 |
+| SLVT share | 25% of cells at most | 4.34% | run s4, `scripts/slvt_share.py` on the final DEF |
+| Outline | 1.5:1, 54% utilization | 1.4999:1, 53.96% before the tree, 55.60% final | run s4, `make outline-check` |
+| Static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.07% (13.1 mV) on VDD, 1.49% (9.4 mV) on VSS | run s4, sign-off `ir` (run ir2 on the same layout gave the same) |
+| SRAM clock lead | about 50 ps ahead of the driving registers | 24.9 to 86.0 ps at SS, 18.0 to 44.2 ps at FF: bank 4 misses the project's floor of 20 ps at FF | run s4, `make clock-check` |
+| Routing | signals on M1 to M7 | no overflow, no router violation, no antenna rule in the kit | run s4 |
+| DRC and LVS | nothing beyond a stock block's markers | DRC 3 of 3 on 157 sampled windows and LVS 7 of 7 pass, the SRAMs as black boxes | run s4, sign-off |
 
 The testbench figures come from `tests/run_bench.sh` on the frozen RTL. The second, dilute workload of 1,085 atoms
 gives 3.546 updates per cycle and is not a target. `runs/runs.csv` holds the table of runs and `runs/` a record of
@@ -63,21 +66,26 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   ran.
 - The netlist simulations run without delays, so they show function, not timing. Scan capture is not simulated,
   and the shift simulation uses one pattern seed.
-- The mutant check passes on its default draw (29 of 30, 18 of 20) but a second draw catches 25 of 30
-  (`runs/m1_mutants.rst`). `scan_mode` is tested in the RTL testbench only while the block is idle, and
-  `scan_en` toggles only in the netlist shift simulation.
+- The mutant check passes on its default draw (30 of 30 and 18 of 20 in CI on commit 83f6fd9) and on a second
+  draw (29 of 30 and 20 of 20, run m4). Two survivors of the default draw and one of the second are argued
+  in `runs/m1_mutants.rst` as changes that no port shows. `scan_mode` is tested in the RTL testbench only
+  while the block is idle, and `scan_en` toggles only in the netlist shift simulation.
 - The hand-off SPEF is extracted at one RC corner, the Liberty models keep the constraints' on-chip variation,
   and the views' own check compares port names only.
-- The static IR drop misses its limit (3.21% on VDD and 2.94% on VSS against 2.4% at workload power), under the
-  bank row and along the north edge. The grid was sized from an early power estimate and this was its first
-  measurement. Both rows stand in `signoff/pending`.
-- The SRAM clock of bank 4 leads its driving registers by 17.8 ps at FF, under the project's own floor of
-  20 ps, after three aims were tried (`signoff/pending`). Sign-off's hold check at the SRAM inputs passes.
-- A full sign-off run takes over three and a half hours on this machine, most of it in twelve timing sessions of
-  about 17 minutes each and four constraint audits of about an hour each, which the command runs three or four
-  at a time for memory. Run s2 did not finish within the session.
-- CI took 30.5 minutes on a clean clone of commit 0be598d with four cores and a sign-off run beside it (6 passed,
-  0 failed); the early sign-off step alone took 25 minutes.
+- The static IR drop meets its limit with 0.33 points to spare on VDD, where it is highest at the SRAM clock
+  buffers along the north edge. The first grid missed it (3.21% and 2.94%, run s2). M8 and M9 were widened
+  to the deck's maximum strap width at half the pitch, which left the signal tracks as they were
+  (`runs/ir2_grid.rst`).
+- The SRAM clock of bank 4 leads its driving registers by 18.0 ps at FF (17.8 ps in run s2), under the
+  project's own floor of 20 ps, after three aims were tried (`signoff/pending`). Sign-off's hold check at the
+  SRAM inputs passes.
+- A full sign-off run takes about four hours on this machine (run s4: 18 minutes to the views, 3 hours 47 minutes
+  of sign-off), most of it in twelve timing sessions, DRC on the sampled windows (about 2 hours 40 minutes beside
+  the rest) and four constraint audits of about an hour each. One audit overran the default time-out in run s4.
+- The constraint audits, and with them the sdc, constrained, exceptions and clocks checks, have no verdict on the
+  final layout yet (run s4). CI's early run on the placed design passes sdc.
+- CI took 30 minutes on a clean clone of commit 83f6fd9 with four cores and a sign-off run beside it (6 passed,
+  0 failed); the early sign-off step alone took 24.5 minutes.
 
 ## Using the repository
 
