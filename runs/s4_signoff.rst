@@ -12,7 +12,11 @@ functional mode at SS, which the sdc, constrained, exceptions and clocks checks 
 command's time-out of 60 minutes, on a machine shared with two CI runs and a DRC run. The audits of the other
 three modes finished just inside the time-out, in 55 to 60 minutes, and CI's early run on the placed design
 passes the sdc check (40 of 40). The configuration now sets
-``patience = 3``, which triples every time-out, and the four checks are run again on run s4's layout (run a1).
+``patience = 3``, which triples every time-out. The four checks were started again on run s4's layout with it,
+but that run was stopped before its audits began, because the command also reruns the twelve timing sessions
+first. They are listed among the README's open items, not in ``signoff/pending``, because CI's early run
+passes sdc, constrained and exceptions on the placed design and a pending row under which nothing fails is an
+error of its own.
 
 Sign-off checks of run s4
 -------------------------

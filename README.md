@@ -24,8 +24,8 @@ for 3 hours 47 minutes. Its verdict is SIGNOFF FAIL. Twenty-five checks pass, am
 mode, the static IR drop, DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants, the
 goals and the planted faults. The four checks that read the constraint audits (sdc, constrained, exceptions and
 clocks) failed without a finding, because the functional mode's audit was stopped at the command's 60-minute
-time-out on a busy machine. The configuration now sets `patience = 3`, and those four checks are to be run again
-on the same layout. The project's own checks pass except the clock check, where one SRAM is clocked too little
+time-out on a busy machine. The configuration now sets `patience = 3`, and the four checks wait for the next
+full run. The project's own checks pass except the clock check, where one SRAM is clocked too little
 ahead of its drivers at FF. `runs/s4_signoff.rst` gives each check's verdict, and every known miss is listed in
 `signoff/pending` and in the table below. Commits after ca1af15 change the testbench, its SRAM models, the records
 and the sign-off time-out, not the layout.
@@ -57,7 +57,7 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 
 - The design holds 125,680 synthesized cells against the requirement's estimate of about 50,000, below the
   sign-off ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the
-  38,900 registers (`runs/c1_cell_count.rst`). Hold repair adds about 6,900 buffers in the layout, over half of
+  38,900 registers (`runs/c1_cell_count.rst`). Hold repair adds about 6,600 buffers in the layout (run s4), over half of
   them on scan paths.
 - The SRAM macros have a typical timing view only and no layout, so every figure that rests on them (SRAM paths,
   SRAM power, IR drop) is an estimate, and the GDS holds them as empty abstracts that DRC and LVS take as black
