@@ -101,3 +101,10 @@ max = 10
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 5000
+
+# Outline fixed at RTL freeze: 337.338 by 224.910 um, which gives 54% utilization to the placed netlist
+# before the clock tree.
+[[goal]]
+figure = "die_area_um2"
+min = 75860
+max = 75880
