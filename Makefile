@@ -10,7 +10,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl
 MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan scan pdn place timing picture stitch cts route finish gds final-picture sim-scan sim-bist sim-reset \
+.PHONY: all synth floorplan scan pdn place timing picture stitch cts route eco eco-timing finish gds final-picture sim-scan sim-bist sim-reset \
   outline-check bumps views views-check clock-check signoff ci-flow equiv layout-check ci clean
 .DELETE_ON_ERROR:
 
@@ -71,9 +71,24 @@ $(BUILD)/route/fru.odb: $(BUILD)/cts/fru.odb flow/route.tcl flow/parasitics.tcl 
 	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 	grep -h '^route:' $(@D)/route.log
 
+# Engineering change on the routed database: SRAM clock leads and the last repairs on extracted wires
+eco: $(BUILD)/eco/fru.odb
+$(BUILD)/eco/fru.odb $(BUILD)/eco/fru.spef &: $(BUILD)/route/fru.odb flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC)
+	mkdir -p $(@D)
+	$(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	grep -h '^eco: .*slack\|^eco: .*violations\|^eco: .*moves\|^eco: .*at the fast corner$$' $(@D)/eco.log
+
+# Every mode timed on the engineering change's parasitics at the slow and the fast corner
+eco-timing: $(foreach mode,$(MODES),$(BUILD)/eco/timing/$(mode).summary)
+$(BUILD)/eco/timing/%.summary: $(BUILD)/eco/fru.odb flow/timing.tcl flow/parasitics.tcl $(SDC)
+	mkdir -p $(@D)
+	MODE=$* STAGE=eco $(LAYOUT) flow/timing.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	grep -h '^timing' $(@D)/$*.log
+
 # Fill and the final database
 finish: $(BUILD)/final/fru.odb
-$(BUILD)/final/fru.odb: $(BUILD)/route/fru.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/final/fru.odb: $(BUILD)/eco/fru.odb $(foreach mode,$(MODES),$(BUILD)/eco/timing/$(mode).summary) flow/finish.tcl \
+  $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 

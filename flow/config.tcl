@@ -102,6 +102,16 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set routed_setup_margin 5
 set routed_hold_margin 3
 
+# Engineering change on the routed layout
+# An SRAM whose clock leads its driving registers at the fast corner by less than the minimum or more than
+# the maximum, on extracted wires, is fed again from the tree net that brings it nearest the lead aimed at
+# in the tree stage. The minimum keeps 6 ps for fill and the final routing over the specification's 20 ps.
+# The wire from a new feed is first priced at 0.1 ps an um, and each try is routed and extracted.
+set sram_eco_min_lead 26
+set sram_eco_max_lead 90
+set sram_eco_wire_delay 0.1
+set sram_eco_attempts 3
+
 # Finish
 set filler_cells {}
 foreach tag {R L SL} {

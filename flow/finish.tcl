@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/setup.tcl
-read_db $build_dir/route/fru.odb
+read_db $build_dir/eco/fru.odb
 file mkdir $build_dir/final
 
 # Fill the rows, widest cells first, and tie every new supply pin
