@@ -387,8 +387,8 @@ Clock trees
 -----------
 
 Each clock has its own tree, built after the chains are stitched, with clock wires on M5 and a skew limit of
-50 ps. The ``clk`` tree reaches its registers 300 to 350 ps after the port. The ``s_axi_aclk`` tree, with a few
-hundred registers, came out about 250 ps earlier, which made every path from the register port into the core a
+50 ps. The ``clk`` tree reaches its registers 300 to 350 ps after the port. The ``s_axi_aclk`` tree, with 86
+registers, came out about 250 ps earlier, which made every path from the register port into the core a
 hold repair. Its root therefore gets delay cells until its mean arrival at the registers is within 10 ps of the
 ``clk`` tree's.
 
@@ -399,6 +399,23 @@ binds (see `SRAM hold`_). A feed is tried, timed and replaced until the pin is w
 buffer's lead at SS is about 1.6 times its lead at FF, so the lead comes to about 25 to 85 ps at SS, around the
 plan's 50 ps.
 
+The lead then moves by up to 22 ps by the time the wires are routed, because routed clock wires replace the
+estimate and the driving registers' leaves move with them. The engineering change stage after routing
+(``flow/eco.tcl``) therefore measures every lead again at FF on the extracted layout. A macro whose lead lies
+outside 26 to 90 ps is fed again from the tree net that brings it nearest 40 ps, and the change is routed and
+extracted again, up to three times. The minimum of 26 ps keeps 6 ps for fill and the final routing above the
+floor of 20 ps that the clock check applies. The same stage repairs any setup, hold, slew or capacitance
+violation left on the extracted layout, and each mode is then timed at SS and FF on its parasitics.
+
+The builder's 50 ps is its aim for its own estimate of the tree. At the registers the routed ``clk`` tree
+spreads over about 108 ps at SS and 55 ps at FF (late arrivals with the derate, run s4). Most of that lies
+between the branches behind the 1,015 clock gates that synthesis infers, which hold 31,497 of the 38,757
+registers and which the builder balances against the free branches only coarsely. The free registers alone
+spread over 72 ps at SS, between leaves (``runs/k1_clock_skew.rst``). A tighter limit for the builder cut the
+spread by 9 ps for 47 ps more insertion delay and a third more hold buffers, so the limit stays. The spread at
+the registers is held to 10% of the period (111.1 ps) at SS and FF, which the clock check tests, and setup and
+hold are closed on the propagated clocks.
+
 
 Test
 ====
@@ -406,7 +423,8 @@ Test
 Scan
 ----
 
-Every register but those of the TAP and the reset synchronizers is a scan flop (38,838 of them). The chains
+Every register but those clocked by ``tck`` (the TAP's 32 and the 26 that synchronize the BIST status into
+``tck``) and the four of the reset synchronizers is a scan flop (38,838 of them). The chains
 are stitched in placement order after the first global placement. The flops are split into a 4 by 4 grid of
 regions with equal counts, one chain per region, so the 16 chains hold 2,427 or 2,428 flops each. Within a
 region the ``clk`` flops come first and the ``s_axi_aclk`` flops last, each in serpentine strips of eight rows.
