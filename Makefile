@@ -11,7 +11,7 @@ MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan scan pdn place timing picture stitch cts route eco eco-timing finish gds final-picture sim-scan sim-bist sim-reset \
-  outline-check bumps views views-check clock-check signoff ci-flow equiv layout-check ci clean
+  outline-check bumps views views-check handoff handoff-check clock-check signoff ci-flow equiv layout-check ci clean
 .DELETE_ON_ERROR:
 
 all: timing
@@ -133,6 +133,20 @@ views: $(VIEWS)/fru.lef $(foreach corner,$(CORNERS),$(VIEWS)/fru_$(corner).lib) 
 	$(CHECK_VIEWS)
 views-check:
 	$(CHECK_VIEWS)
+
+# Hand-off package: every view, the scan chains, a manifest, and a check of the ports across views
+# handoff-check assembles from what is built and rebuilds nothing, so that sign-off's fault runs can call it on a copy.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_INPUTS := $(BUILD)/final/fru.gds $(VIEWS)/fru.lef $(VIEWS)/fru.v $(VIEWS)/fru.pins $(VIEWS)/fru.spef \
+  $(foreach corner,$(CORNERS),$(VIEWS)/fru_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/fru_$(mode).sdc)
+define make_handoff
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF)
+	python3 scripts/check_handoff.py $(HANDOFF)
+endef
+handoff: $(HANDOFF_INPUTS)
+	$(make_handoff)
+handoff-check:
+	$(make_handoff)
 
 # Clock insertion, skew and SRAM clock lead at SS and FF
 clock-check:

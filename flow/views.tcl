@@ -184,6 +184,79 @@ if {$view eq "sdc"} {
 if {$view eq "abstract"} {
   check_view $views_dir/fru.spef spef
   write_abstract_lef -bloat_occupied_layers $views_dir/fru.lef
+
+  # Collect the M8 and M9 straps of each supply
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps [dict create]
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        if {$layer in {M8 M9}} {
+          dict lappend straps $supply/$layer [format "%.3f %.3f %.3f %.3f" \
+            [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox yMin] / double($dbu)}] \
+            [expr {[$sbox xMax] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
+        }
+      }
+    }
+    foreach layer {M8 M9} {
+      if {![dict exists $straps $supply/$layer]} {
+        error "views: $supply has no straps on $layer"
+      }
+    }
+  }
+
+  # Pin the supplies on their straps and obstruct M1 to M7 alone
+  # The abstract as written pins each supply only where its straps end at the boundary and obstructs every
+  # layer, M8 and M9 included, so the top could not reach the mesh from its bumps. The rest of M8 and M9
+  # holds no wires and stays open to the top.
+  set lines {}
+  set supply ""
+  set in_obstruction 0
+  set keep 1
+  foreach line [split [string trimright [read_file $views_dir/fru.lef] "\n"] "\n"] {
+    set words [string trim $line " ;"]
+    if {$supply ne ""} {
+      if {$words eq "END $supply"} {
+        set use [expr {$supply eq "VDD" ? "POWER" : "GROUND"}]
+        lappend lines "  PIN $supply" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT"
+        foreach layer {M8 M9} {
+          lappend lines "      LAYER $layer ;"
+          foreach rect [dict get $straps $supply/$layer] {
+            lappend lines "        RECT  $rect ;"
+          }
+        }
+        lappend lines "    END" "  END $supply"
+        set supply ""
+      }
+      continue
+    }
+    if {[regexp {^PIN (VDD|VSS)$} $words -> supply]} {
+      continue
+    }
+    if {$words eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $words eq "END"} {
+      set in_obstruction 0
+      set keep 1
+    } elseif {$in_obstruction && [regexp {^LAYER (\S+)$} $words -> layer]} {
+      set keep [expr {$layer in {M1 M2 M3 M4 M5 M6 M7}}]
+    }
+    if {$keep} {
+      lappend lines $line
+    }
+  }
+  set stream [open $views_dir/fru.lef w]
+  puts $stream [join $lines "\n"]
+  close $stream
+  foreach supply {VDD VSS} {
+    set counts [lmap layer {M8 M9} {llength [dict get $straps $supply/$layer]}]
+    puts "views: $supply pinned on [lindex $counts 0] M8 and [lindex $counts 1] M9 straps"
+  }
   check_view $views_dir/fru.lef lef
 
   # Leave the cells without logic out of the netlist
@@ -197,15 +270,31 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells $physical $views_dir/fru.v
   check_view $views_dir/fru.v verilog
 
+  # Find the bit range of every bus
+  set ranges [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+      if {[dict exists $ranges $bus]} {
+        lassign [dict get $ranges $bus] high low
+        dict set ranges $bus [list [expr {max($high, $bit)}] [expr {min($low, $bit)}]]
+      } else {
+        dict set ranges $bus [list $bit $bit]
+      }
+    }
+  }
+
   # List every port by edge, then by its place along the edge
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set rows {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
+    set bus -
+    if {[regexp {^(.+)\[\d+\]$} [$bterm getName] -> name]} {
+      set bus "$name\[[join [dict get $ranges $name] :]\]"
+    }
+    set direction [string tolower [$bterm getIoType]]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -216,15 +305,15 @@ if {$view eq "abstract"} {
         set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
         set along [expr {$edge in {west east} ? $y : $x}]
         set rank [lsearch {west north east south} $edge]
-        lappend rows [list $rank $along [$bterm getName] $edge [[$box getTechLayer] getName] $x $y]
+        lappend rows [list $rank $along [$bterm getName] $direction $edge [[$box getTechLayer] getName] $x $y $bus]
       }
     }
   }
   set stream [open $views_dir/fru.pins w]
-  puts $stream "# port edge layer x_um y_um"
+  puts $stream "# port direction edge layer x_um y_um bus"
   foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
-    lassign $row rank along name edge layer x y
-    puts $stream [format "%-24s %-5s %-3s %10.3f %10.3f" $name $edge $layer $x $y]
+    lassign $row rank along name direction edge layer x y bus
+    puts $stream [format "%-24s %-6s %-5s %-3s %10.3f %10.3f  %s" $name $direction $edge $layer $x $y $bus]
   }
   close $stream
   check_view $views_dir/fru.pins pins

@@ -174,3 +174,14 @@ command = "make --no-print-directory views-check"
 says = "views: FAIL"
 needs = ["build/fru/views/fru.lef", "build/fru/views/fru.v", "build/fru/views/fru.pins", "build/fru/views/fru.spef",
   "build/fru/views/fru_SS.lib", "build/fru/views/fru_TT.lib", "build/fru/views/fru_FF.lib", "build/fru/final/fru.odb"]
+
+# The hand-off check, seen to fail on a LEF abstract whose TDO port is turned into an input
+[[fault]]
+name = "handoff_swapped_direction"
+build = "python3 tests/faults/handoff_swap_direction.py build/fru/views/fru.lef tap_tdo"
+command = "make --no-print-directory handoff-check"
+says = "handoff: FAIL fru.lef directions"
+needs = ["build/fru/final/fru.gds", "build/fru/final/chains.tsv", "build/fru/views/fru.lef", "build/fru/views/fru.v",
+  "build/fru/views/fru.pins", "build/fru/views/fru.spef", "build/fru/views/fru_SS.lib", "build/fru/views/fru_TT.lib",
+  "build/fru/views/fru_FF.lib", "build/fru/views/fru_func.sdc", "build/fru/views/fru_shift.sdc",
+  "build/fru/views/fru_capture.sdc", "build/fru/views/fru_bist.sdc"]
