@@ -99,9 +99,14 @@ $(BUILD)/final/fru.gds: $(BUILD)/final/fru.odb scripts/gds_merge.py
 	tail -2 $(@D)/gds.log
 
 # Picture of the final layout
+# The cells are coloured by the unit they belong to, so that the data flow can be followed across the floorplan.
 final-picture: $(BUILD)/final/fru.png
-$(BUILD)/final/fru.png: $(BUILD)/final/fru.odb flow/picture.tcl
-	DEF=$(BUILD)/final/fru.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+$(BUILD)/final/fru.png: $(BUILD)/final/fru.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(BUILD)/final/fru.def --netlist $(BUILD)/final/fru.v --width 1000 \
+	  --lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	  --out $@ > $(@D)/picture.log 2>&1 || (tail -5 $(@D)/picture.log; exit 1)
+	tail -2 $(@D)/picture.log
 
 # Simulations of the final netlist
 # These and the checks below read what make signoff has built and rebuild nothing, so that sign-off's
