@@ -24,6 +24,39 @@ the block's registers. The block's timing model gives its internal clock inserti
 side against it. The block was timed with every input driven by a BUFx4_ASAP7_75t_L and every output loaded with
 10 fF.
 
+Balance the chip's trees to the block's insertion delays below, which run s5 measured from each clock pin to
+the block's registers on the final layout (late arrivals of the rising edge, with the 5% derate). The
+``s_axi_aclk`` root inside the block is delayed so that its registers see the clock at the mean arrival of the
+``clk`` registers, so deliver both clocks to their pins with the same latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Registers
+     - SS, min to max (mean), ps
+     - FF, min to max (mean), ps
+     - Spread at SS and FF, ps
+   * - ``clk``
+     - 38,757
+     - 274.7 to 383.3 (312.5)
+     - 162.0 to 214.3 (183.9)
+     - 108.7 and 52.3
+   * - ``s_axi_aclk``
+     - 86
+     - 337.4 to 339.0 (338.5)
+     - 187.2 to 188.9 (188.1)
+     - 1.6 and 1.8
+   * - ``tap_tck``
+     - 58
+     - 68.5 to 72.1 (70.4)
+     - 44.5 to 48.2 (45.6)
+     - 3.6 and 3.7
+
+The ten SRAM clock pins are reached ahead of the registers that drive them, by 24.6 to 86.0 ps at SS and 27.2 to
+44.2 ps at FF (run s5).
+
 
 TDO
 ===
@@ -85,13 +118,15 @@ Scan and test modes
 
 While ``scan_mode`` is high the block is isolated and each domain reset follows its port, so hold ``rst_n`` and
 ``s_axi_aresetn`` high in shift and capture unless a pattern resets the block. ``scan_en`` also drives the test
-enable of the clock gate.
+enable of every clock gate.
 
-The 16 chains are stitched in placement order and balanced to within 2% in length. Lockup latches sit wherever
-a chain passes from one clock tree to another, the ``s_axi_aclk`` domain included. The kit's scan flop has only
-an inverted output, so data can invert along a chain. Each chain's length and inversion come with the
-scan-inserted netlist. The TAP registers and the reset synchronizer flops are not scanned. Hold ``tap_trst_n``
-low during scan test so that the TAP keeps its requests to the core constant.
+The 16 chains are stitched in placement order and hold 2,427 or 2,428 flops each. One lockup latch sits in
+chain 0, where it passes from the ``clk`` tree to the 84 ``s_axi_aclk`` flops at its end. The kit's scan flop
+has only an inverted output, so data inverts at every flop. The hand-off package describes each chain: its
+ports, length, cell order, lockup latch and polarity at ``scan_out``. The registers clocked by ``tap_tck`` and
+the reset synchronizer flops are not scanned. Hold ``tap_trst_n`` low during scan test so that the TAP keeps
+its requests to the core constant. The *Leatherback-FRU test-mode notes* give the whole procedure of each test
+mode.
 
 ``scan_mode`` gates the ports at once, so raise it only while the block is out of traffic. The isolation by the
 TAP, by contrast, lets a flit in launch complete.
@@ -103,10 +138,15 @@ transaction. Software on the chip must not rely on the block's registers while a
 Pins
 ====
 
-The pin order is in ``build/fru/views/fru.pins``, which lists every signal port with its edge, layer and
-position, and the LEF abstract gives the same pins. The ingress link is on the west edge and the egress link on
-the east edge. The AXI4-Lite, TAP and scan ports are on the south edge, with
-``clk`` and ``rst_n`` at its centre.
+The pin order (``fru.pins``) lists every signal port with its direction, edge, layer, position and bus, in order
+along each edge, and the LEF abstract gives the same pins. The ingress link is on the west edge and the egress
+link on the east edge. The AXI4-Lite, TAP and scan ports are on the south edge, with ``clk`` and ``rst_n`` at its
+centre. Signal pins lie on M4 and M6 on the west and east edges and on M5 and M7 on the south edge.
+
+The block routes its signals on M2 to M7 and its supply mesh on M1 and M5 to M9 over the whole outline. Its
+LEF obstructs M1 to M7 over the whole outline and pins VDD and VSS on their M8 and M9 straps, so the chip
+routes nothing across the block. The block needs no halo of its own beyond its outline. Its SRAM macros keep a
+2 µm halo inside it.
 
 
 Power
@@ -124,8 +164,10 @@ levels, because their drops add.
 Hand-off views
 ==============
 
-``make views`` builds these views of the final block under ``build/fru/views``, and ``make gds`` the GDS under
-``build/fru/final``:
+``make handoff`` builds the package under ``build/fru/handoff`` from the final layout and checks it. Every
+port must have the same direction and width in the netlist, the LEF, the three Liberty models, the pin order,
+the SPEF and the GDS labels, and each pin must lie on the same layer and at the same place in the LEF, the pin
+order and the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -134,20 +176,31 @@ Hand-off views
    * - File
      - View
    * - ``fru.gds``
-     - GDS of the block, standard cells as instances, the SRAM macros as their abstracts
+     - GDS of the block, with the standard cells as instances of the kit's cell layouts and each SRAM macro as
+       an empty cell of its name, which you replace with the macro's layout
    * - ``fru.lef``
-     - LEF abstract with pins and obstructions
-   * - ``fru_SS.lib``, ``fru_TT.lib``, ``fru_FF.lib``
-     - Liberty timing models, each written with only its corner's libraries loaded, in the func mode
+     - LEF abstract: signal pins on their layers and edges, VDD and VSS on their M8 and M9 straps, and
+       obstructions on M1 to M7
    * - ``fru.v``
-     - the scan- and BIST-inserted netlist, without tap and fill cells
-   * - ``fru.spef``
-     - parasitics of the routed block, extracted with the platform's rules
-   * - ``fru_func.sdc``, ``fru_shift.sdc``, ``fru_capture.sdc``, ``fru_bist.sdc``
-     - the constraints of each mode as read on the final block
+     - the scan- and BIST-inserted netlist, without tap, fill and decap cells
    * - ``fru.pins``
-     - pin order: every signal port with its edge, layer and position
+     - pin order: every signal port with its direction, edge, layer, position and bus
+   * - ``fru_SS.lib``, ``fru_TT.lib``, ``fru_FF.lib``
+     - Liberty timing models of the func mode, each written in a session with only its corner's libraries
+   * - ``fru.spef``
+     - parasitics of the routed block, one extraction for every corner
+   * - ``fru_func.sdc``, ``fru_shift.sdc``, ``fru_capture.sdc``, ``fru_bist.sdc``
+     - the constraints of each mode as read on the final block, with plain numbers and no sourced file
+   * - ``fru_scan_chains.tsv``, ``fru_scan_cells.tsv``
+     - each chain's ports, length, clocks, lockup latch and polarity at ``scan_out``, and the order of its cells
+   * - ``manifest.tsv``
+     - size and SHA-256 sum of every file, and the commit that built them
 
-The Liberty models keep the 5% on-chip variation and the 10% SRAM derate of the constraints. Their SDC port
-budgets carry a reference pin inside the block, the register whose clock arrives nearest the mean. These notes
-and the run records complete the hand-off.
+The kit's extraction rules hold one RC model, so one SPEF serves every corner, as it does in sign-off. The SRAM
+parts of every timing figure rest on the macros' typical-only models, derated by 10%.
+
+The Liberty models are written from the func constraints with the block's 5% on-chip variation. Their setup,
+hold and minimum-period checks carry that derate on the paths inside the block. Their clock-to-output and
+clock insertion arcs carry none, so apply the chip's own derate to those arcs and not to the checks. The
+port budgets in the SDC carry a reference pin inside the block, the register whose clock arrives nearest the
+mean.

@@ -45,6 +45,7 @@ run_step reset_x make --no-print-directory sim-reset
 run_step slvt_share python3 scripts/slvt_share.py "$BUILD/final/fru.def"
 run_step outline make --no-print-directory outline-check
 run_step clocks make --no-print-directory clock-check
+run_step handoff make --no-print-directory handoff
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
