@@ -430,9 +430,11 @@ regions with equal counts, one chain per region, so the 16 chains hold 2,427 or 
 region the ``clk`` flops come first and the ``s_axi_aclk`` flops last, each in serpentine strips of eight rows.
 A lockup latch (DLLx1, transparent while its clock is low) on the launching clock sits where a chain passes
 from the ``clk`` tree to the ``s_axi_aclk`` tree. Each synchronizer's second stage follows its first, and no
-chain ends on a first stage. Once the clock tree is built, each chain is ordered again by the clock net at its
-flops, so that neighbours in a chain share a leaf and need fewer hold buffers. The order of every chain is
-written to ``chains.tsv`` beside the final netlist.
+chain ends on a first stage. Once the clock tree is built, each chain is ordered again by walking the tree
+depth first, so that neighbours in a chain share a leaf or at least a clock gate. Links between leaves under
+different gates carry most of the skew that hold repair must cover (``runs/h1_hold_buffers.rst``), and this
+order took the scan hold buffers of a routed trial from 1,649 to 239. The order of every chain is written to
+``chains.tsv`` beside the final netlist.
 
 Every clock gate, those that synthesis adds included, takes ``scan_en`` at its test enable. ``scan_en`` is
 buffered as a tree. The TAP stays out of the chains so that it keeps working during scan. A shift simulation

@@ -1,4 +1,4 @@
-# Scan chain order by clock leaf, sourced once the tree is built
+# Scan chain order by clock branch, sourced once the tree is built
 
 # Read the chains as stitched
 set block [ord::get_db_block]
@@ -12,43 +12,107 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# Group a chain part's units by the clock net at their first flop, and order the groups and each
-# group's units in serpentine strips
-proc leaf_order {units strip} {
-  global block dbu
-  set groups [dict create]
-  foreach unit $units {
-    set inst [$block findInst [lindex $unit 0]]
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    lassign [$inst getLocation] x y
-    dict lappend groups $leaf [list $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+# Read the clock tree cells above a clock net, from the port down to the net's driver
+# A clock gate is passed through its CLK pin, a buffer through its input.
+set branch_cache [dict create]
+proc clock_branch {net} {
+  global branch_cache
+  set name [$net getName]
+  if {[dict exists $branch_cache $name]} {
+    return [dict get $branch_cache $name]
   }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set branch {}
+  if {$driver ne ""} {
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set branch [concat [clock_branch [[$driver findITerm $input] getNet]] [list [$driver getName]]]
+  }
+  dict set branch_cache $name $branch
+  return $branch
+}
+
+# Order entries of {x y unit} in serpentine strips
+proc serpentine {entries strip} {
   set keyed {}
-  dict for {leaf members} $groups {
+  foreach entry $entries {
+    lassign $entry x y
+    set row [expr {int(floor($y / $strip))}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $entry]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Walk one branch of the tree depth first
+# The units on the branch's own net form one group and each lower branch another, and the groups follow in
+# serpentine strips of their centroids. Neighbours in a chain then share as much clock path as the tree
+# allows. Leaves under two different clock gates differ by up to 37 ps at the fast corner (run s4) and may
+# share only the root, where pessimism removal gives back 4.5 ps of the derates, so such links are kept few.
+proc branch_walk {entries depth strip} {
+  set own {}
+  set lower [dict create]
+  foreach entry $entries {
+    set branch [lindex $entry 0]
+    if {[llength $branch] <= $depth} {
+      lappend own [lrange $entry 1 end]
+    } else {
+      dict lappend lower [lindex $branch $depth] $entry
+    }
+  }
+  set groups {}
+  if {[llength $own]} {
+    lappend groups [list own $own]
+  }
+  dict for {name members} $lower {
+    lappend groups [list lower $members]
+  }
+
+  # Place each group at its centroid and order the groups
+  set placed {}
+  foreach group $groups {
+    lassign $group kind members
     set sum_x 0.0
     set sum_y 0.0
     foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 1]}]
-      set sum_y [expr {$sum_y + [lindex $member 2]}]
+      lassign [expr {$kind eq "own" ? $member : [lrange $member 1 end]}] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    set row [expr {int(floor($y / ($strip * 4)))}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+    lappend placed [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $group]
   }
   set ordered {}
-  foreach group [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    set inner {}
-    foreach member [lindex $group 2] {
-      lassign $member unit x y
-      set row [expr {int(floor($y / $strip))}]
-      lappend inner [list $row [expr {$row % 2 ? -$x : $x}] $unit]
-    }
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $inner]] {
-      lappend ordered [lindex $entry 2]
+  foreach item [serpentine $placed [expr {$strip * 4}]] {
+    lassign [lindex $item 2] kind members
+    if {$kind eq "own"} {
+      foreach member [serpentine $members $strip] {
+        lappend ordered [lindex $member 2]
+      }
+    } else {
+      lappend ordered {*}[branch_walk $members [expr {$depth + 1}] $strip]
     }
   }
   return $ordered
+}
+
+# Order a chain part's units by the clock branch of their first flop
+proc branch_order {units strip} {
+  global block dbu
+  set entries {}
+  foreach unit $units {
+    set inst [$block findInst [lindex $unit 0]]
+    lassign [$inst getLocation] x y
+    lappend entries [list [clock_branch [[$inst findITerm CLK] getNet]] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $unit]
+  }
+  return [branch_walk $entries 0 $strip]
 }
 
 # Connect an input pin to a net
@@ -111,7 +175,7 @@ dict for {chain rows} $chain_rows {
       puts $table "$chain\t$position\t$lockup\t[[$latch getMaster] getName]\t$previous_clock"
       incr position
     }
-    foreach unit [leaf_order $units $chain_strip] {
+    foreach unit [branch_order $units $chain_strip] {
       foreach name $unit {
         set inst [$block findInst $name]
         rewire $inst SI $net
@@ -133,4 +197,4 @@ dict for {chain rows} $chain_rows {
   }
 }
 close $table
-puts "scan_reorder: [dict size $chain_rows] chains ordered by clock leaf"
+puts "scan_reorder: [dict size $chain_rows] chains ordered by clock branch"
