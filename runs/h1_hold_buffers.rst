@@ -15,8 +15,7 @@ and BUFx4_ASAP7_75t_R (2,189). None of the HB1xp67 to HB4xp67 delay cells that t
 repair was used. Each buffer is given the first stage whose netlist holds its name. By that, 3 were inserted
 in placement, 3,321 at the tree stage (25 during setup repair and 3,296 in hold repair) and 3,237 at
 global route. The routed DEF holds the same 6,561, so no stage removed one and finishing added none. The
-README's "over half of them on scan paths" is not borne out, and the tree stage inserted 3,321 buffers
-rather than 3,654.
+figure of 3,654 after the tree in the table of runs belongs to the earlier layout of run l2.
 
 A buffer's class comes from the startpoints behind it and the endpoints ahead of it, traced through the
 combinational logic of the netlist. ``scripts/hold_classes.py`` makes the tables below from the final
