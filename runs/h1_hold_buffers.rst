@@ -167,6 +167,11 @@ worst hold slack after routing, fast corner (ps)   5.6         4.9
 design area after routing (um2)                    40,843      40,827
 =================================================  ==========  ==========
 
+The sign-off command's slack check alone (``--only slack``) was run on run h1c's final DEF, built with the
+flow's fill stage, and passes 84 of 84 items. Setup at SS is +63.3 ps in func, capture and bist and +3,511.5 ps in
+shift, and hold at FF +3.3 ps in func, shift and bist and +7.5 ps in capture, against +54.0 and +3.5 ps in
+run s5. The worst hold path is the same in both, from the register port into ``u_regs``.
+
 The order removes 1,410 scan buffers, and global route then puts 636 more buffers on functional paths, so
 751 buffers (11%) are saved in all. The area falls by only 16 um2, because setup repair sized up more cells
 on the longer scan nets, and it ends 18.8 ps better. The shift simulation of ``make sim-scan`` passes on run
@@ -177,7 +182,7 @@ sign-off run, and the area figure above suggests the saving is well under 1%.
 Not checked
 -----------
 
-Run h1c has no sign-off timing, DRC or power figure, and its functional buffers at global route were not
+Run h1c has sign-off timing but no DRC, power or other sign-off figure, and its functional buffers at global route were not
 traced, so it is not known whether the 636 more come from the order or from the repair's own variation. The
 equivalence check was not run on runs h1b and h1c, and the shift simulation only on run h1c. Only the chain table check of ``scripts/scan_chains.py`` was run,
 and it passes. The count of links that would fail without buffers in run s4 takes out the buffers' delay
