@@ -6,11 +6,13 @@ atom in eight hashed accumulator banks, and at the end of each time step returns
 through the torus router. It is one flat ASAP7 block, `fru`, clocked at 900 MHz, with ten SRAM macros, full scan,
 a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed design](doc/images/fru_final.png)
+![Final layout by unit](doc/images/fru_final.png)
 
-The picture shows the routed and filled design of run s4: the eight bank SRAMs in four mirrored pairs along the
-north edge, the two staging SRAMs in the south-east, ingress pins on the west edge and egress pins on the east
-edge.
+The picture shows the final layout of run s5 with each cell in the colour of its unit. Flits enter at the
+ingress pins on the west edge, pass the fan-out and hash and the crossbar to the bank logic under the eight bank
+SRAMs (B0 to B7) along the north edge, and leave through the drain and packer, the two staging SRAMs (S0, S1) in
+the south-east and the egress registers at the east edge. The register port, TAP and scan pins lie on the south
+edge. `make final-picture` draws it with `scripts/unit_picture.py`.
 
 ## Status
 
@@ -55,37 +57,40 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 
 ### Open items and known weaknesses
 
-- The design holds 125,680 synthesized cells against the requirement's estimate of about 50,000, below the
+- The design holds 125,670 synthesized cells against the requirement's estimate of about 50,000, below the
   sign-off ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the
-  38,900 registers (`runs/c1_cell_count.rst`). Hold repair adds about 6,600 buffers in the layout (run s4), over half of
-  them on scan paths.
+  38,900 registers (`runs/c1_cell_count.rst`). Hold repair adds 6,561 buffers in the layout of runs s4 and s5:
+  1,649 on scan paths, 2,358 on input ports and 2,549 on functional paths. Nearly all sit on paths between
+  leaves under different clock gates, and the repair leaves them well above its margin (`runs/h1_hold_buffers.rst`).
+- The chains are now ordered by clock branch (`flow/scan_reorder.tcl`, after run s5). A routed trial of that
+  order, run h1c, took the hold buffers to 5,810 and passed sign-off's slack check (setup +63.3 ps at SS, hold
+  +3.3 ps at FF), but the order has not been through a full sign-off run.
+- The `clk` tree spreads over 108.7 ps at the registers at SS, against 111.1 ps allowed, so it has 2.4 ps to
+  spare. The spread lies between the branches behind the 1,015 inferred clock gates and the free ones
+  (`runs/k1_clock_skew.rst`).
 - The SRAM macros have a typical timing view only and no layout, so every figure that rests on them (SRAM paths,
-  SRAM power, IR drop) is an estimate, and the GDS holds them as empty abstracts that DRC and LVS take as black
+  SRAM power, IR drop) is an estimate, and the GDS holds them as empty cells that DRC and LVS take as black
   boxes.
 - ASAP7's technology LEF has no antenna rules, so the flow's antenna check finds nothing and no antenna repair
   ran.
 - The netlist simulations run without delays, so they show function, not timing. Scan capture is not simulated,
-  and the shift simulation uses one pattern seed.
-- The mutant check passes on its default draw (30 of 30 and 18 of 20 in CI on commit 83f6fd9) and on a second
-  draw (29 of 30 and 20 of 20, run m4). Two survivors of the default draw and one of the second are argued
-  in `runs/m1_mutants.rst` as changes that no port shows. `scan_mode` is tested in the RTL testbench only
-  while the block is idle, and `scan_en` toggles only in the netlist shift simulation.
-- The hand-off SPEF is extracted at one RC corner, the Liberty models keep the constraints' on-chip variation,
-  and the views' own check compares port names only.
+  the shift simulation uses one pattern seed, and no simulation toggles `scan_en`: the shift simulation holds it
+  at 1 throughout. Leaving scan for functional mode, as the test-mode notes describe it, has not been simulated.
+- The SRAM macros have no scan bypass, so scan shift and capture can overwrite their contents. `scan_out` is not
+  gated outside scan, so it follows the last flop of each chain in every mode and is unknown after power-up in
+  the four-state netlist simulation.
+- The mutant check passes on its default draw (30 of 30 and 18 of 20 in CI) and on a second draw (29 of 30 and
+  20 of 20, run m4). Two survivors of the default draw and one of the second are argued in
+  `runs/m1_mutants.rst` as changes that no port shows. `scan_mode` is tested in the RTL testbench only while the
+  block is idle.
+- The hand-off SPEF comes from the project's own extraction with the kit's one RC model, and holds 8.7% more
+  capacitance than sign-off's extraction of the same layout (342.3 against 315.0 pF, run s4). The Liberty
+  models carry the block's on-chip variation in their checks only, not in their delay arcs. The hand-off check
+  holds every view to the netlist, so it finds damage and drift between views, not design errors.
 - The static IR drop meets its limit with 0.33 points to spare on VDD, where it is highest at the SRAM clock
-  buffers along the north edge. The first grid missed it (3.21% and 2.94%, run s2). M8 and M9 were widened
-  to the deck's maximum strap width at half the pitch, which left the signal tracks as they were
-  (`runs/ir2_grid.rst`).
-- The SRAM clock of bank 4 leads its driving registers by 18.0 ps at FF (17.8 ps in run s2), under the
-  project's own floor of 20 ps, after three aims were tried (`signoff/pending`). Sign-off's hold check at the
-  SRAM inputs passes.
-- A full sign-off run takes about four hours on this machine (run s4: 18 minutes to the views, 3 hours 47 minutes
-  of sign-off), most of it in twelve timing sessions, DRC on the sampled windows (about 2 hours 40 minutes beside
-  the rest) and four constraint audits of about an hour each. One audit overran the default time-out in run s4.
-- The constraint audits, and with them the sdc, constrained, exceptions and clocks checks, have no verdict on the
-  final layout yet (run s4). CI's early run on the placed design passes sdc.
-- CI took 30 minutes on a clean clone of commit 83f6fd9 with four cores and a sign-off run beside it (6 passed,
-  0 failed); the early sign-off step alone took 24.5 minutes.
+  buffers along the north edge (`runs/ir2_grid.rst`).
+- A full sign-off run takes about four hours on this machine, most of it in twelve timing sessions, DRC on the
+  sampled windows and four constraint audits of 60 to 100 minutes each.
 
 ## Using the repository
 
@@ -94,10 +99,12 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 | `make ci` | The test command. Model tests, the RTL sign-off checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early sign-off of the placed design and the project's own layout and SLVT checks. |
 | `make signoff` | Builds the final layout, its GDS and hand-off views from the RTL, runs the sign-off command on all four modes, then the project's own checks: scan shift through every chain, BIST through the TAP and the four-state reset simulation on the final netlist, the SLVT share, the outline and the clock tree. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`. |
 | `bash tests/run_bench.sh` | Every testbench run in Verilator, about 2 s after a 30 s build. |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `stitch`, `cts`, `route`, `finish`, `gds`, `views` | One stage each, with a saved database under `build/fru/`. A stage is rebuilt when its inputs change. |
-| `make sim-scan`, `sim-bist`, `sim-reset`, `outline-check`, `clock-check` | The project's own checks on what `make signoff` built. |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `views` | One stage each, with a saved database under `build/fru/`. A stage is rebuilt when its inputs change. `eco` is the engineering change on the routed layout: it sets the SRAM clock leads on extracted wires and repairs the last violations. |
+| `make eco-timing` | Every mode timed at SS and FF on the parasitics of the engineering change. |
+| `make handoff` | The hand-off package under `build/fru/handoff/`: GDS, LEF, netlist, pin order, Liberty at SS, TT and FF, SPEF, SDC of each mode, the scan chain description and a manifest, with a check that each port's direction and width agree across them. |
+| `make sim-scan`, `sim-bist`, `sim-reset`, `outline-check`, `clock-check`, `handoff-check` | The project's own checks on what `make signoff` built. |
 | `make equiv` | Equivalence of the placed netlist with the RTL. |
-| `make picture`, `make final-picture` | Pictures of the placed and the final layout. |
+| `make picture`, `make final-picture` | Pictures of the placed layout, and of the final layout by unit. |
 | `python3 -m pytest tests` | The reference model's own tests. |
 
 `build/` is never committed. Make it a link to a folder under `/var/cache` if you want results to outlast the
@@ -108,8 +115,8 @@ checkout.
 The project needs the installed sign-off command `signoff`, which judges the design against the specification's
 limits in `signoff/fru.limits.toml`. Only its SIGNOFF PASS counts as signed off. Synthesis, placement, the
 simulator and the equivalence check are the team's own tools, named with their versions and the steps they run in
-`tools/README.rst`. OpenROAD draws the pictures and KLayout merges the GDS. Verilator runs the testbench as the
-sign-off command does.
+`tools/README.rst`. OpenROAD draws the picture of the placed layout, KLayout draws the final one and merges the
+GDS. Verilator runs the testbench as the sign-off command does.
 Python 3.11 with pytest and NumPy runs the reference model.
 
 ## Layout of the repository
@@ -125,4 +132,4 @@ Python 3.11 with pytest and NumPy runs the reference model.
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and test-mode notes |
