@@ -179,6 +179,30 @@ h1c's netlist and chain table (all 16 chains, 99.5 s). The order is taken into `
 Power was not measured on run h1c, since the sign-off command's power check runs on a full layout only in a
 sign-off run, and the area figure above suggests the saving is well under 1%.
 
+Sign-off of the new order
+-------------------------
+
+Run s6 (``runs/s6_signoff.rst``, a clean clone of commit 7023e30) took the new order through the whole flow and
+the sign-off command, which passed. ``hold_classes.py`` on its final netlist gives the same 5,810 buffers and the
+same classes as run h1c. The area and power recovered, against run s4 with the old order, are these (sign-off
+figures of each run, power on the workload at SS):
+
+=================================================  ==============  ==============
+final layout                                       s4              s6
+=================================================  ==============  ==============
+hold buffers                                       6,561           5,810
+cell area, sign-off's count (um2)                  26,176.1        26,160.6
+power (mW)                                         99.09           99.27
+SLVT share of logic cells                          4.34%           4.76%
+setup slack at SS / hold slack at FF (ps)          +54.0 / +3.5    +63.3 / +3.3
+static drop on VDD                                 2.07%           2.13%
+wire length (um)                                   1,776,260       1,798,784
+=================================================  ==============  ==============
+
+The 751 buffers removed give back 15.5 um2 of cell area (0.06%) and no power: the power rose by 0.18 mW (0.2%),
+because setup repair sized up more cells, 600 more of them SLVT, on the longer scan nets, and the wire grew by
+1.3%. The order therefore saved buffers and setup slack, not area or power.
+
 Not checked
 -----------
 
