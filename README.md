@@ -8,7 +8,7 @@ a March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Final layout by unit](doc/images/fru_final.png)
 
-The picture shows the final layout of run s5 with each cell in the colour of its unit. Flits enter at the
+The picture shows the final layout of run s6 with each cell in the colour of its unit. Flits enter at the
 ingress pins on the west edge, pass the fan-out and hash and the crossbar to the bank logic under the eight bank
 SRAMs (B0 to B7) along the north edge, and leave through the drain and packer, the two staging SRAMs (S0, S1) in
 the south-east and the egress registers at the east edge. The register port, TAP and scan pins lie on the south
@@ -16,37 +16,53 @@ edge. `make final-picture` draws it with `scripts/unit_picture.py`.
 
 ## Status
 
-The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed from the placed netlist at
-337.338 by 224.910 µm (core 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock
-tree. Later RTL changes need a reason from a report, a review or a failing test.
+The design is signed off at commit 7023e30. Run s6, `make signoff` on a clean clone of that commit, took the RTL
+to a routed, filled and changed layout, its GDS and the hand-off views in 16 minutes, and ran the sign-off command
+on all four modes (func, shift, capture, bist) at SS, TT and FF in 3 hours. Its verdict is **SIGNOFF PASS**: 29
+checks pass, among them setup and hold in every mode, the four constraint audits, the static IR drop, DRC, LVS,
+routing, equivalence with the RTL, the gate-level testbench, the mutants, the goals and the planted faults, and
+five have nothing to judge (no antenna rules in the kit, no frozen or rebuilt view, no lower level, and the
+record that the run wrote). Every project check passes as well: scan shift through all 16 chains, BIST through
+the TAP, the four-state reset, the SLVT share, the outline, the clock tree and the hand-off package.
+`signoff/pending` holds no row. `runs/s6_signoff.rst` gives each check's verdict, and `runs/signoff.csv` holds
+the figures that the run recorded.
 
-The design is not signed off. Run s4, `make signoff` on a clean clone of commit ca1af15, took the RTL to a routed
-and filled GDS and the hand-off views in 18 minutes and ran the sign-off command on all four modes at SS, TT and FF
-for 3 hours 47 minutes. Its verdict is SIGNOFF FAIL. Twenty-five checks pass, among them setup and hold in every
-mode, the static IR drop, DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants, the
-goals and the planted faults. The four checks that read the constraint audits (sdc, constrained, exceptions and
-clocks) failed without a finding, because the functional mode's audit was stopped at the command's 60-minute
-time-out on a busy machine. The configuration now sets `patience = 3`, and the four checks wait for the next
-full run. The project's own checks pass except the clock check, where one SRAM is clocked too little
-ahead of its drivers at FF. `runs/s4_signoff.rst` gives each check's verdict, and every known miss is listed in
-`signoff/pending` and in the table below. Commits after ca1af15 change the testbench, its SRAM models, the records
-and the sign-off time-out, not the layout.
+Commit 7023e30 is the layout of release 1.0 (`doc/release_notes.rst`). The release bars
+(`signoff run signoff/fru.toml --release`) have not given a verdict yet: two starts beside run s6 ran out of
+memory, and a third is recorded in `runs/runs.csv`. Commits after 7023e30 change records and documents only.
+
+The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed at 337.338 by 224.910 µm (core
+333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock tree.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns in every mode | +54.0 ps in func, capture and bist; +3,066.3 ps in shift (10 ns) | run s4, sign-off on extracted parasitics |
-| Hold at FF | no violation in any mode | +3.5 ps in func, bist and shift; +4.9 ps in capture | run s4, sign-off |
+| Core clock, setup at SS | 1.111 ns in every mode | +63.3 ps in func, capture and bist; +3,511.5 ps in shift (10 ns) | run s6, sign-off on extracted parasitics |
+| Hold at FF | no violation in any mode | +3.3 ps in func, bist and shift; +7.5 ps in capture | run s6, sign-off |
 | Sustained throughput | 3.4 updates per cycle or more | 3.672 (drain 1,405 cycles beside it) | testbench run `workload` |
 | Latency, ingress port to bank write | 10 cycles at most | 7 | testbench run `latency` |
-| BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 on the final netlist, all ten FAIL bits clear (2,564 in the controller) | run s4, `make sim-bist`; testbench run `bist` |
-| Scan | 16 chains within 2%, lockup latches between trees | 16 chains of 2,427 or 2,428 flops (0.04%), one lockup latch; shift passes through every chain of the final netlist | run s4, `make sim-scan` |
-| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,670 synthesized; 152,172 logic cells in the final layout | run s4 |
-| SLVT share | 25% of cells at most | 4.34% | run s4, `scripts/slvt_share.py` on the final DEF |
-| Outline | 1.5:1, 54% utilization | 1.4999:1, 53.96% before the tree, 55.60% final | run s4, `make outline-check` |
-| Static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.07% (13.1 mV) on VDD, 1.49% (9.4 mV) on VSS | run s4, sign-off `ir` (run ir2 on the same layout gave the same) |
-| SRAM clock lead | about 50 ps ahead of the driving registers | 24.9 to 86.0 ps at SS, 18.0 to 44.2 ps at FF: bank 4 misses the project's floor of 20 ps at FF | run s4, `make clock-check` |
-| Routing | signals on M1 to M7 | no overflow, no router violation, no antenna rule in the kit | run s4 |
-| DRC and LVS | nothing beyond a stock block's markers | DRC 3 of 3 on 157 sampled windows and LVS 7 of 7 pass, the SRAMs as black boxes | run s4, sign-off |
+| BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 on the final netlist, all ten FAIL bits clear | run s6, `make sim-bist`; testbench run `bist` |
+| Scan | 16 chains within 2%, lockup latches between trees | 16 chains of 2,427 or 2,428 flops (0.04%), one lockup latch; shift passes through every chain of the final netlist | run s6, `make sim-scan` |
+| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,670 synthesized; 151,471 logic cells in the final layout | run s6 |
+| SLVT share | 25% of cells at most | 4.76% | run s6, `scripts/slvt_share.py` on the final DEF |
+| Outline | 1.5:1, 54% utilization | 1.4999:1, 53.96% before the tree, 55.58% final; die 75,871 µm² | run s6, `make outline-check` and sign-off goals |
+| Power | workload power at SS | 99.27 mW, of which the SRAMs 64.77 mW (typical-only models) | run s6, sign-off `power` |
+| Static IR drop | 2.4% at workload power (3% at 1.25 times) | 2.13% (13.4 mV) on VDD, 1.60% (10.1 mV) on VSS | run s6, sign-off `ir` |
+| SRAM clock lead | about 50 ps ahead of the driving registers | 27.0 to 86.4 ps at SS, 28.1 to 44.5 ps at FF, against the project's 20 to 100 ps | run s6, `make clock-check` |
+| Routing | signals on M1 to M7 | no overflow, no router violation, no antenna rule in the kit | run s6 |
+| DRC and LVS | nothing beyond a stock block's markers | DRC 3 of 3 on 157 sampled windows and LVS 7 of 7 pass, the SRAMs as black boxes | run s6, sign-off |
+
+Clock insertion delay and skew per tree, from each clock pin to the registers on the final layout of run s6
+(late arrivals of the rising edge with the 5% derate, `make clock-check`):
+
+| tree | registers | insertion at SS, min to max (mean) | spread at SS | insertion at FF, min to max (mean) | spread at FF |
+|---|---|---|---|---|---|
+| `clk` | 38,757 | 277.7 to 386.9 ps (314.0) | 109.2 ps | 161.3 to 212.1 ps (185.2) | 50.8 ps |
+| `s_axi_aclk` | 86 | 338.9 to 340.4 ps (339.8) | 1.5 ps | 187.8 to 189.5 ps (188.7) | 1.8 ps |
+| `tck` | 58 | 68.4 to 72.5 ps (70.0) | 4.2 ps | 43.9 to 48.4 ps (45.1) | 4.4 ps |
+
+The clock check allows 10% of each clock's period. The `clk` spread lies between the branches behind the 1,015
+clock gates that synthesis infers and the free ones, which the tree builder balances only coarsely; its own aim of
+50 ps holds for its estimate of the tree, not at the routed registers (`runs/k1_clock_skew.rst`).
 
 The testbench figures come from `tests/run_bench.sh` on the frozen RTL. The second, dilute workload of 1,085 atoms
 gives 3.546 updates per cycle and is not a target. `runs/runs.csv` holds the table of runs and `runs/` a record of
@@ -59,15 +75,20 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 
 - The design holds 125,670 synthesized cells against the requirement's estimate of about 50,000, below the
   sign-off ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the
-  38,900 registers (`runs/c1_cell_count.rst`). Hold repair adds 6,561 buffers in the layout of runs s4 and s5:
-  1,649 on scan paths, 2,358 on input ports and 2,549 on functional paths. Nearly all sit on paths between
-  leaves under different clock gates, and the repair leaves them well above its margin (`runs/h1_hold_buffers.rst`).
-- The chains are now ordered by clock branch (`flow/scan_reorder.tcl`, after run s5). A routed trial of that
-  order, run h1c, took the hold buffers to 5,810 and passed sign-off's slack check (setup +63.3 ps at SS, hold
-  +3.3 ps at FF), but the order has not been through a full sign-off run.
-- The `clk` tree spreads over 108.7 ps at the registers at SS, against 111.1 ps allowed, so it has 2.4 ps to
-  spare. The spread lies between the branches behind the 1,015 inferred clock gates and the free ones
-  (`runs/k1_clock_skew.rst`).
+  38,900 registers (`runs/c1_cell_count.rst`).
+- Hold repair adds 5,810 buffers in the final layout of run s6: 239 on scan paths, 2,375 on input ports, 3,185
+  on functional paths and 11 others. Ordering the chains by clock branch took the scan ones down from 1,649 (run
+  s4), but the functional and port buffers remain. Nearly all sit on paths between leaves under different clock
+  gates, and the repair leaves them well above its margin (`runs/h1_hold_buffers.rst`).
+- Against run s4, run s6 gained 9.3 ps of setup slack at SS but lost 0.2 ps of hold slack at FF (+3.3 against
+  +3.5 ps, on the same register-port path) and 0.06 points of IR drop margin on VDD (2.13% against 2.07%), as
+  setup repair sized up more cells on the longer scan nets (SLVT 4.76% against 4.34%, power 99.27 against
+  99.09 mW).
+- Hold at FF has 3.3 ps to spare. Timing of the chip top with this block inside can read hold on the block's own
+  paths a few picoseconds worse than the block alone (other clock reconvergence, the top's extraction), so the
+  top should time the block flat with its SPEF and not only through the Liberty models.
+- The `clk` tree spreads over 109.2 ps at the registers at SS, against 111.1 ps allowed, so it has 1.9 ps to
+  spare (`runs/k1_clock_skew.rst`).
 - The SRAM macros have a typical timing view only and no layout, so every figure that rests on them (SRAM paths,
   SRAM power, IR drop) is an estimate, and the GDS holds them as empty cells that DRC and LVS take as black
   boxes.
@@ -87,10 +108,13 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   capacitance than sign-off's extraction of the same layout (342.3 against 315.0 pF, run s4). The Liberty
   models carry the block's on-chip variation in their checks only, not in their delay arcs. The hand-off check
   holds every view to the netlist, so it finds damage and drift between views, not design errors.
-- The static IR drop meets its limit with 0.33 points to spare on VDD, where it is highest at the SRAM clock
+- The static IR drop meets its limit with 0.27 points to spare on VDD, where it is highest at the SRAM clock
   buffers along the north edge (`runs/ir2_grid.rst`).
-- A full sign-off run takes about four hours on this machine, most of it in twelve timing sessions, DRC on the
-  sampled windows and four constraint audits of 60 to 100 minutes each.
+- A full sign-off run takes about three hours on this machine (run s6: 3 hours 0 minutes), most of it in twelve
+  timing sessions, DRC on the sampled windows and four constraint audits of about 100 minutes each. Its main
+  process takes up to 19 GB, so two runs side by side do not fit in the machine's 47 GB.
+- CI passed on a clean clone of commit 7023e30 (6 passed, 0 failed, in about 30 minutes with four cores). Later
+  commits change records and documents only, and CI was not run on them again.
 
 ## Using the repository
 
@@ -98,6 +122,7 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 |---|---|
 | `make ci` | The test command. Model tests, the RTL sign-off checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early sign-off of the placed design and the project's own layout and SLVT checks. |
 | `make signoff` | Builds the final layout, its GDS and hand-off views from the RTL, runs the sign-off command on all four modes, then the project's own checks: scan shift through every chain, BIST through the TAP and the four-state reset simulation on the final netlist, the SLVT share, the outline and the clock tree. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`. |
+| `signoff run signoff/fru.toml --release --out build/signoff/release` | The release bars on what `make signoff` built, in a run of its own once that run's record is committed. It compares the figures with `runs/signoff.csv` and allows no open item. |
 | `bash tests/run_bench.sh` | Every testbench run in Verilator, about 2 s after a 30 s build. |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `views` | One stage each, with a saved database under `build/fru/`. A stage is rebuilt when its inputs change. `eco` is the engineering change on the routed layout: it sets the SRAM clock leads on extracted wires and repairs the last violations. |
 | `make eco-timing` | Every mode timed at SS and FF on the parasitics of the engineering change. |
