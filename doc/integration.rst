@@ -24,7 +24,7 @@ the block's registers. The block's timing model gives its internal clock inserti
 side against it. The block was timed with every input driven by a BUFx4_ASAP7_75t_L and every output loaded with
 10 fF.
 
-Balance the chip's trees to the block's insertion delays below, which run s5 measured from each clock pin to
+Balance the chip's trees to the block's insertion delays below, which run s6 measured from each clock pin to
 the block's registers on the final layout (late arrivals of the rising edge, with the 5% derate). The
 ``s_axi_aclk`` root inside the block is delayed so that its registers see the clock at the mean arrival of the
 ``clk`` registers, so deliver both clocks to their pins with the same latency.
@@ -40,22 +40,22 @@ the block's registers on the final layout (late arrivals of the rising edge, wit
      - Spread at SS and FF, ps
    * - ``clk``
      - 38,757
-     - 274.7 to 383.3 (312.5)
-     - 162.0 to 214.3 (183.9)
-     - 108.7 and 52.3
+     - 277.7 to 386.9 (314.0)
+     - 161.3 to 212.1 (185.2)
+     - 109.2 and 50.8
    * - ``s_axi_aclk``
      - 86
-     - 337.4 to 339.0 (338.5)
-     - 187.2 to 188.9 (188.1)
-     - 1.6 and 1.8
+     - 338.9 to 340.4 (339.8)
+     - 187.8 to 189.5 (188.7)
+     - 1.5 and 1.8
    * - ``tap_tck``
      - 58
-     - 68.5 to 72.1 (70.4)
-     - 44.5 to 48.2 (45.6)
-     - 3.6 and 3.7
+     - 68.4 to 72.5 (70.0)
+     - 43.9 to 48.4 (45.1)
+     - 4.2 and 4.4
 
-The ten SRAM clock pins are reached ahead of the registers that drive them, by 24.6 to 86.0 ps at SS and 27.2 to
-44.2 ps at FF (run s5).
+The ten SRAM clock pins are reached ahead of the registers that drive them, by 27.0 to 86.4 ps at SS and 28.1 to
+44.5 ps at FF (run s6).
 
 
 TDO
@@ -159,6 +159,14 @@ must match that array: 7 columns by 5 rows of 16 µm pads, the first column cent
 static IR drop limit of 3% per rail at 1.25 times the workload's power, because no chip-level grid lies between
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.
+
+Run s6's sign-off gives the block 99.27 mW on the workload at SS with the func clocks: 64.77 mW in the SRAMs (the
+power their models state), 7.48 mW in the clock network and 2.38 mW of leakage. At that power its static drop is
+2.13% (13.4 mV) on VDD and 1.60% (10.1 mV) on VSS, fed at the bumps above as ideal sources, against the 2.4% that
+sign-off allows at the workload's power. A static drop grows in proportion to the current, so at 1.25 times the
+workload's power the block uses about 2.66% of the 3% on VDD and 2.00% on VSS. Those two figures are scaled from
+the sign-off run, not computed in a run of their own. The SRAM part of the power, and so of the drop, rests on the
+macros' stated figures, not on a layout.
 
 
 Hand-off views

@@ -408,7 +408,7 @@ floor of 20 ps that the clock check applies. The same stage repairs any setup, h
 violation left on the extracted layout, and each mode is then timed at SS and FF on its parasitics.
 
 The builder's 50 ps is its aim for its own estimate of the tree. At the registers the routed ``clk`` tree
-spreads over about 108 ps at SS and 55 ps at FF (late arrivals with the derate, run s4). Most of that lies
+spreads over about 109 ps at SS and 51 ps at FF (late arrivals with the derate, run s6). Most of that lies
 between the branches behind the 1,015 clock gates that synthesis infers, which hold 31,497 of the 38,757
 registers and which the builder balances against the free branches only coarsely. The free registers alone
 spread over 72 ps at SS, between leaves (``runs/k1_clock_skew.rst``). A tighter limit for the builder cut the

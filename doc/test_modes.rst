@@ -5,8 +5,8 @@ Leatherback-FRU test-mode notes
 These notes tell you, the chip-top integrator, how to put ``fru`` into each of its test modes and take it out
 again: scan shift, scan capture, memory BIST through the TAP, and the INTEST isolation. The ports, registers and
 TAP are defined in the *Leatherback-FRU interface*. The clocks, resets, TDO re-timing and hand-off views are in
-the *Leatherback-FRU integration notes*. Figures marked "run s4" come from run s4 (``make signoff`` on a clean
-clone of commit ca1af15), as recorded in *Sign-off run s4*. The other figures come from the RTL or the
+the *Leatherback-FRU integration notes*. Figures marked "run s6" come from run s6 (``make signoff`` on a clean
+clone of commit 7023e30), as recorded in *Sign-off run s6*. The other figures come from the RTL or the
 interface.
 
 
@@ -67,9 +67,9 @@ Modes at a glance
      - 25 MHz at most
 
 ``scan_mode`` is static in every mode. Set it before you use a mode and leave it alone until you leave the
-mode. The four sign-off modes (func, shift, capture, bist) were timed in run s4 on extracted parasitics. Setup
-at SS had +54.0 ps of slack in func, capture and bist, and +3,066.3 ps in shift at 10 ns. Hold at FF had
-+3.5 ps in func, bist and shift, and +4.9 ps in capture.
+mode. The four sign-off modes (func, shift, capture, bist) were timed in run s6 on extracted parasitics. Setup
+at SS had +63.3 ps of slack in func, capture and bist, and +3,511.5 ps in shift at 10 ns. Hold at FF had
++3.3 ps in func, bist and shift, and +7.5 ps in capture.
 
 
 Entering and leaving each mode
@@ -79,7 +79,7 @@ func
    *Enter from power-on:* hold ``tap_trst_n`` low with the chip's power-on reset (Integration notes, section
    *Resets*). With the clocks running, hold ``rst_n`` and ``s_axi_aresetn`` low for at least three rising
    edges of their clocks, with ``scan_mode`` and ``scan_en`` at 0, and then release them. The banks then
-   initialize for 256 cycles before ``ingress_ready`` rises. In run s4's four-state reset simulation it rose
+   initialize for 256 cycles before ``ingress_ready`` rises. In run s6's four-state reset simulation it rose
    262 cycles after the release.
 
    *Enter from bist or INTEST:* load BYPASS, or reset the TAP by ``tap_trst_n`` or by Test-Logic-Reset. The
@@ -123,7 +123,7 @@ bist
    under `Memory BIST through the TAP`_.
 
    *Leave:* load BYPASS. The banks have already been initialized again and the staging queue emptied after the
-   run, so the block is ready for traffic. In run s4, ``ingress_ready`` rose 4 cycles after the edge that
+   run, so the block is ready for traffic. In run s6, ``ingress_ready`` rose 4 cycles after the edge that
    loaded BYPASS.
 
 INTEST
@@ -145,7 +145,7 @@ Protocol
    * - Shift
      - ``scan_mode`` 1 and ``scan_en`` 1. ``clk`` and ``s_axi_aclk`` pulse together at 10 ns, rising on the same
        edge. Every clock gate takes ``scan_en`` at its test enable, so every scanned register is clocked. The
-       final netlist of run s4 has 1,015 clock gates. Shift the longest chain's 2,428 cycles to load or unload a
+       final netlist of run s6 has 1,015 clock gates. Shift the longest chain's 2,428 cycles to load or unload a
        pattern, which takes 24.28 µs at 10 ns.
    * - Capture
      - ``scan_mode`` 1 and ``scan_en`` 0. The capture constraints time ``clk`` at 1.111 ns and ``s_axi_aclk`` at
@@ -176,7 +176,7 @@ Protocol
 Chains
 ------
 
-The chain order below is the one that the layout flow of run s4 wrote to ``chains.tsv`` beside the final
+The chain order below is the one that the layout flow of run s6 wrote to ``chains.tsv`` beside the final
 netlist (``build/fru/final/chains.tsv``). Every chain begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
 16 chains hold 38,838 scan flops and one lockup latch, and their lengths differ by one flop (0.04%).
 
@@ -295,7 +295,7 @@ the chains of that layout.
 QN of the element before it, so a bit is inverted at every flop. Counted from ``scan_in``, let the flop's depth
 be the number of scan flops up to and including it. Its QN then shows the bit that entered that many shift
 cycles earlier, inverted when the depth is odd. ``scan_out[k]`` returns ``scan_in[k]`` after as many cycles as
-the chain has flops, inverted when that number is odd. The shift simulation of run s4 measured the length and
+the chain has flops, inverted when that number is odd. The shift simulation of run s6 measured the length and
 inversion of all 16 chains, and they matched the table.
 
 **Lockup latch.** ``scan_lockup_0`` (DLLx1_ASAP7_75t_L) sits in chain 0 at position 2344. It lies between the
@@ -306,7 +306,7 @@ rising edge therefore passes the latch only after the falling edge. The ``s_axi_
 take the bit at the same edge, even if its tree arrives later, which leaves half a shift period of hold
 margin. The latch's output is Q, so it adds no shift cycle and does not invert.
 
-**Not in the chains.** According to the final netlist of run s4, 62 registers are not scanned:
+**Not in the chains.** According to the final netlist of run s6, 62 registers are not scanned:
 
 * the 32 TAP registers, which ``tap_trst_n`` resets asynchronously
 * the 26 flops that synchronize the BIST status into ``tap_tck``
@@ -539,7 +539,7 @@ block's registers while a tester uses its TAP (Integration notes, section *Scan 
 What was simulated on the final netlist
 =======================================
 
-Every simulation below ran on the routed netlist of run s4 without delays. It shows function, not timing. The
+Every simulation below ran on the routed netlist of run s6 without delays. It shows function, not timing. The
 SRAMs and the clock gate were represented by the project's own behavioural models. In the first three
 simulations, the LVT and SLVT cells ran as their RVT equivalents.
 
@@ -563,7 +563,7 @@ simulations, the LVT and SLVT cells ran as their RVT equivalents.
        MBIST_START, MBIST_STATUS, status scans until DONE or REFUSED, then BYPASS. It requires DONE within 5,000 ``clk``
        cycles, all FAIL bits clear, and ``ingress_ready`` back after BYPASS.
      - PASS. 3,349 ``clk`` cycles to DONE, all ten macros pass. The same check failed, as it should, with a
-       bank SRAM read bit stuck at 1 (run s4's planted faults).
+       bank SRAM read bit stuck at 1 (run s6's planted faults).
    * - Four-state reset
      - func mode. Every register starts unknown, and all three resets are low from time 0. They are released
        after three rising edges of their clocks, with ``tap_tck`` stopped until after the TAP reset ends. Then
@@ -579,7 +579,7 @@ simulations, the LVT and SLVT cells ran as their RVT equivalents.
 Not simulated:
 
 * scan capture: no simulation lowers ``scan_en`` with ``scan_mode`` at 1, and the project has no test
-  patterns. Capture is covered only by static timing (run s4).
+  patterns. Capture is covered only by static timing (run s6).
 * any change of ``scan_en``, and any reset asserted while ``scan_mode`` is 1
 * leaving scan for func (the order under `Entering and leaving each mode`_)
 * any simulation with timing annotation: every timing figure in these notes comes from static timing
