@@ -1,0 +1,108 @@
+================================
+Leatherback-FRU release notes
+================================
+
+Release 1.0
+===========
+
+Release 1.0 is the layout of commit 7023e30. Its layout and every figure below come from run s6: ``make signoff`` on a clean
+clone of commit 7023e30, which built the RTL into a routed, filled and changed layout, its GDS and the hand-off
+views, and then ran the sign-off command on all four modes and the project's own checks. The commits after
+7023e30 change records and documents only, not the RTL, the constraints or the flow.
+*Sign-off run s6* (``runs/s6_signoff.rst``) gives every check's verdict.
+
+Run s6 gave **SIGNOFF PASS**: 29 checks pass and five have nothing to judge (no antenna rules in the kit, no
+frozen or rebuilt view, no lower level, and the record that the run wrote). The project's own checks pass too:
+scan shift through all 16 chains, BIST through the TAP, the four-state reset, the SLVT share, the outline, the
+clock tree and the hand-off package. ``signoff/pending`` holds no row.
+
+The release bars (``signoff run signoff/fru.toml --release``), which compare the figures with the record and
+allow no open item, have no verdict yet. Two starts beside run s6 ran out of memory, and a third, alone on the
+machine, had not ended when these notes were written (``runs/runs.csv``). The tag ``v1.0`` is set once it passes.
+
+What the block does
+===================
+
+``fru`` is the force return unit of one node of a 512-node molecular-dynamics machine. It takes partial forces
+from the node's interaction pipelines at its west edge, four atom updates per 512-bit flit, sums them per atom in
+eight hashed accumulator banks, and at the end of each time step returns every atom's sum to its home node through
+the torus router at its east edge, under credit flow control. An AXI4-Lite register port sets it up and reads its
+status and counters. It is one flat ASAP7 block of 337.338 by 224.910 µm, clocked at 900 MHz, with ten SRAM
+macros (eight bank SRAMs and two staging SRAMs), 16 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
+The *Leatherback-FRU specification* and the *Leatherback-FRU interface* describe it in full.
+
+Measured results
+================
+
+==========================================  ==============================  ===========================================
+target                                      specification                   run s6
+==========================================  ==============================  ===========================================
+core clock, setup at SS                     1.111 ns in every mode          +63.3 ps (func, capture, bist);
+                                                                            +3,511.5 ps (shift at 10 ns)
+hold at FF                                  no violation in any mode        +3.3 ps (func, bist, shift); +7.5 ps
+                                                                            (capture)
+sustained throughput                        3.4 updates per cycle or more   3.672
+latency, ingress port to bank write         10 cycles at most               7
+BIST, start to done, through the TAP        5,000 cycles at most            3,349, all ten macros pass
+scan                                        16 chains within 2%             2,427 or 2,428 flops, one lockup latch
+cells                                       150,000 synthesized at most     125,670 synthesized, 151,471 in the layout
+SLVT share                                  25% at most                     4.76%
+outline                                     1.5:1, 54% utilization          1.4999:1, 53.96% before the tree
+power on the workload at SS                 (figure)                        99.27 mW, 64.77 mW of it in the SRAMs
+static IR drop at workload power            2.4% at most                    2.13% VDD, 1.60% VSS
+clock insertion, ``clk`` at SS and FF       (figure)                        314.0 and 185.2 ps mean, spread 109.2
+                                                                            and 50.8 ps
+DRC, LVS, routing                           clean                           pass, SRAMs as black boxes
+==========================================  ==============================  ===========================================
+
+The throughput and latency come from the testbench on the RTL, and the sign-off command ran the same testbench on
+the final netlist (gate-level, 24 of 24).
+
+What the chip top receives
+==========================
+
+``make handoff`` builds the package under ``build/fru/handoff/`` from the final layout and checks it: GDS with
+the SRAMs as empty cells of their names, LEF abstract, the scan- and BIST-inserted netlist, the pin order,
+Liberty models at SS, TT and FF (each written in a session of its own corner), the SPEF, the SDC of each mode,
+the scan chain description and a manifest with sizes, SHA-256 sums and the commit. Its check compares every
+port's direction and width across the views and passed in run s6 (40 of 40). The *Leatherback-FRU integration
+notes* and the *Leatherback-FRU test-mode notes* are written for the integrator.
+
+Open items
+==========
+
+No sign-off check and no project check fails, so no target is open. What is not done:
+
+- The release bars have no verdict yet (see above).
+- Scan capture has no test patterns and no simulation, and no simulation has timing annotation.
+- The SRAM macros are typical-only models without layout, so their timing, power and drop are estimates.
+
+Known weaknesses
+================
+
+These stand in the README's list of open items and known weaknesses as well.
+
+- The design holds 125,670 synthesized cells, against the requirement's estimate of about 50,000 and below the
+  sign-off ceiling of 150,000. The queues and merge windows that the sustained throughput needs hold most of the
+  38,900 registers.
+- Hold repair adds 5,810 buffers in the final layout of run s6. Most sit on paths between leaves under
+  different clock gates, because the tree builder balances the gated branches against the free ones only
+  coarsely.
+- The ``clk`` tree spreads over 109.2 ps at the registers at SS, against the 111.1 ps (10% of the period) that the
+  clock check allows, so 1.9 ps are left. The tree builder's own aim of 50 ps holds for its estimate only.
+- Hold at FF has 3.3 ps of slack in sign-off, 0.2 ps less than run s4's layout with the old chain order. Timing of the chip top with this block inside can read hold on the
+  block's inner paths a few picoseconds worse than the block alone, so the top should time the block flat with
+  its SPEF, not only through the Liberty models.
+- The SRAM macros have a typical timing view only and no layout. Every figure that rests on them (SRAM paths,
+  SRAM power, IR drop) is an estimate, and the GDS holds them as empty cells that DRC and LVS take as black boxes.
+- ASAP7's technology LEF has no antenna rules, so no antenna check or repair ran.
+- The netlist simulations run without delays. Scan capture, a change of ``scan_en`` and leaving scan for the
+  functional mode are not simulated, and the shift simulation uses one pattern seed.
+- The SRAMs have no scan bypass, so scan shift and capture can overwrite their contents, and ``scan_out`` is not
+  gated outside scan.
+- The hand-off SPEF comes from the project's own extraction with the kit's one RC model and holds 8.7% more
+  capacitance than sign-off's extraction (run s4). The Liberty models carry the on-chip variation in their checks
+  only, not in their delay arcs.
+- The static IR drop meets its limit with 0.27 points to spare on VDD, where it is highest at the SRAM clock
+  buffers along the north edge.
+- A full sign-off run takes about three hours on this machine, and its main process up to 19 GB of memory.
