@@ -157,4 +157,4 @@ Python 3.11 with pytest and NumPy runs the reference model.
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, design review, integration notes and test-mode notes |
+| `doc/` | specification, interface, design review, integration notes, test-mode notes and release notes |
