@@ -98,3 +98,46 @@ s6's sign-off command, in a clone of the same commit that read run s6's layout. 
 memory and its main process was stopped by the kernel, at 10.3 GB after 13 minutes and at 19.0 GB after 13
 minutes, with run s6's own process at about 12.8 GB. Neither wrote a verdict. A third start, alone on the machine,
 is recorded in ``runs/runs.csv``.
+
+Excerpt of the sign-off log
+---------------------------
+
+The verdict lines of ``build/signoff/own/signoff.log`` in run s6::
+
+  signoff 1.6d: fru (block, asap7); logs in build/signoff/full
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 82 s
+  PASS  size         2 of 2 items passed, 83 s
+  PASS  bench        17 of 17 items passed, 118 s
+  PASS  structure    7 of 7 items passed, 136 s
+  PASS  placement    4 of 4 items passed, 153 s
+  PASS  grid         7 of 7 items passed, 209 s
+  PASS  coverage     3 of 3 items passed, 217 s
+  PASS  crossings    13 of 13 items passed, 730 s
+  PASS  lvs          7 of 7 items passed, 871 s
+  PASS  equiv        6 of 6 items passed, 900 s
+  PASS  rtl          6 of 6 items passed, 1092 s
+  PASS  macros       11 of 11 items passed, 2154 s
+  PASS  power        5 of 5 items passed, 2933 s
+  PASS  electrical   25 of 25 items passed, 3945 s
+  PASS  parasitics   3 of 3 items passed, 3954 s
+  PASS  ir           2 of 2 items passed, 3966 s
+  PASS  slack        84 of 84 items passed, 3978 s
+  PASS  corners      17 of 17 items passed, 3978 s
+  PASS  gatesim      24 of 24 items passed, 4021 s
+  PASS  routing      6 of 6 items passed, 5641 s
+  PASS  drc          3 of 3 items passed, 7139 s
+  PASS  mutants      2 of 2 items passed, 7553 s
+  PASS  exceptions   3 of 3 items passed, 10669 s
+  PASS  constrained  33 of 33 items passed, 10674 s
+  PASS  clocks       44 of 44 items passed, 10674 s
+  PASS  sdc          40 of 40 items passed, 10675 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 102 s
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
