@@ -17,8 +17,10 @@ scan shift through all 16 chains, BIST through the TAP, the four-state reset, th
 clock tree and the hand-off package. ``signoff/pending`` holds no row.
 
 The release bars (``signoff run signoff/fru.toml --release``), which compare the figures with the record and
-allow no open item, have no verdict yet. Two starts beside run s6 ran out of memory, and a third, alone on the
-machine, had not ended when these notes were written (``runs/runs.csv``). The tag ``v1.0`` is set once it passes.
+allow no open item, have no verdict yet. Two starts beside run s6 ran out of memory. A third, alone on the
+machine on commit 916b527, which holds run s6's record, passed 23 checks and was stopped without a verdict while
+its four constraint audits were still running (*Sign-off run s6*, section *The release run*). The tag ``v1.0`` is
+set once a run with the release bars passes.
 
 What the block does
 ===================

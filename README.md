@@ -28,8 +28,10 @@ the TAP, the four-state reset, the SLVT share, the outline, the clock tree and t
 the figures that the run recorded.
 
 Commit 7023e30 is the layout of release 1.0 (`doc/release_notes.rst`). The release bars
-(`signoff run signoff/fru.toml --release`) have not given a verdict yet: two starts beside run s6 ran out of
-memory, and a third is recorded in `runs/runs.csv`. Commits after 7023e30 change records and documents only.
+(`signoff run signoff/fru.toml --release`) have not given a verdict yet, so 1.0 is not tagged. Two starts beside
+run s6 ran out of memory. A third, alone on the machine on commit 916b527, which holds run s6's record, passed 23
+checks in 1 hour 48 minutes and was stopped, without a verdict, while its constraint audits were still running
+(`runs/s6_signoff.rst`). Commits after 7023e30 change records and documents only.
 
 The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed at 337.338 by 224.910 µm (core
 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock tree.
@@ -113,8 +115,8 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 - A full sign-off run takes about three hours on this machine (run s6: 3 hours 0 minutes), most of it in twelve
   timing sessions, DRC on the sampled windows and four constraint audits of about 100 minutes each. Its main
   process takes up to 19 GB, so two runs side by side do not fit in the machine's 47 GB.
-- CI passed on a clean clone of commit 7023e30 (6 passed, 0 failed, in about 30 minutes with four cores). Later
-  commits change records and documents only, and CI was not run on them again.
+- CI passed on clean clones of commits 7023e30 and cdbfc8d (6 passed, 0 failed, in 20 to 30 minutes with four
+  cores). Later commits change records and documents only, and CI was not run on them again.
 
 ## Using the repository
 
