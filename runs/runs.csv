@@ -20,4 +20,4 @@ h1c,route,commit f59b3ce with the chains ordered by clock branch; from run s5's 
 s5,signoff,make signoff on a clean clone of commit e6303ad (SIGNOFF_ARGS=--record); first run through the change stage,,,,54.0,0.0,54.0,54.0,3066.0,3.5,0,0,no verdict: machine shut down 3 h 45 min into the sign-off command during the capture and bist audits; 22 checks had passed (IR 2.07% VDD and 1.50% VSS; slack 84 of 84; DRC 3 of 3; LVS 7 of 7); clock check by hand passes (bank 4 SRAM lead 27.9 ps at FF; clk skew 108.7 ps at SS)
 s6,signoff,make signoff on a clean clone of commit 7023e30 (SIGNOFF_ARGS=--record; a first call with --record --release was refused in 1 s); chains ordered by clock branch,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A; IR 2.13% VDD and 1.60% VSS; power 99.27 mW; 5810 hold buffers; own checks all pass: scan shift; BIST 3349 cycles; reset; SLVT 4.76%; outline; clock (bank 4 SRAM lead 29.3 ps at FF; clk skew 109.2 ps at SS); hand-off 40 of 40
 s6r,release,signoff run --release on a clone of commit 7023e30 reading run s6's layout; beside run s6's sign-off,,,,,,,,,,,,no verdict: twice stopped by the kernel for want of memory after about 13 minutes (main process at 10.3 and 19.0 GB)
-rel,release,signoff run --release (-j 6) on a clean clone of commit 916b527 (run s6's record) reading run s6's layout; alone on the machine,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,no verdict: stopped after 1 h 48 min to end the session; 23 checks passed (slack; ir; drc; lvs; routing; mutants among them); the four constraint audits; goals; faults and record had not ended
+rel,release,signoff run --release (-j 6) on a clean clone of commit 916b527 (run s6's record) reading run s6's layout; alone on the machine,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,no verdict: stopped after 1 h 48 min; 23 checks passed (slack; ir; drc; lvs; routing; mutants among them); the four constraint audits; goals; faults and record had not ended
