@@ -102,8 +102,8 @@ A third start ran alone on the machine, at ``-j 6``, after run s6 had ended: in 
 which adds run s6's record to 7023e30, again reading run s6's layout. Its main process peaked at about 19 GB and
 the machine at 37 GB. In 1 hour 48 minutes it passed 23 checks (lock, size, bench, design, placement,
 structure, grid, coverage, crossings, equiv, rtl, lvs, gatesim, macros, power, electrical, parasitics, slack,
-corners, ir, drc, routing, mutants). Its figures were not compared with run s6's. It was then stopped to end the session's
-work, while the constraint audits of shift and capture were running and that of bist had not begun, so sdc,
+corners, ir, drc, routing, mutants). Its figures were not compared with run s6's. It was then stopped, while the
+constraint audits of shift and capture were running and that of bist had not begun, so sdc,
 constrained, exceptions, clocks, goals, faults and record have no finding and the run has no verdict. The release
 bars therefore still need a run of their own of about three hours, and release 1.0 is not tagged.
 
