@@ -21,3 +21,4 @@ s5,signoff,make signoff on a clean clone of commit e6303ad (SIGNOFF_ARGS=--recor
 s6,signoff,make signoff on a clean clone of commit 7023e30 (SIGNOFF_ARGS=--record; a first call with --record --release was refused in 1 s); chains ordered by clock branch,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A; IR 2.13% VDD and 1.60% VSS; power 99.27 mW; 5810 hold buffers; own checks all pass: scan shift; BIST 3349 cycles; reset; SLVT 4.76%; outline; clock (bank 4 SRAM lead 29.3 ps at FF; clk skew 109.2 ps at SS); hand-off 40 of 40
 s6r,release,signoff run --release on a clone of commit 7023e30 reading run s6's layout; beside run s6's sign-off,,,,,,,,,,,,no verdict: twice stopped by the kernel for want of memory after about 13 minutes (main process at 10.3 and 19.0 GB)
 rel,release,signoff run --release (-j 6) on a clean clone of commit 916b527 (run s6's record) reading run s6's layout; alone on the machine,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,no verdict: stopped after 1 h 48 min; 23 checks passed (slack; ir; drc; lvs; routing; mutants among them); the four constraint audits; goals; faults and record had not ended
+rel2,release,signoff run --release (-j 6) on a clean clone of commit 0a3332b (records and documents only after 7023e30) reading run s6's layout; alone on the machine,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,SIGNOFF PASS: 30 checks pass; 4 N/A (frozen; antenna; rebuilt; levels); record 23 of 23 (every figure equals run s6's); 38 inputs with run s6's checksums; 2 h 2 min

@@ -105,7 +105,59 @@ structure, grid, coverage, crossings, equiv, rtl, lvs, gatesim, macros, power, e
 corners, ir, drc, routing, mutants). Its figures were not compared with run s6's. It was then stopped, while the
 constraint audits of shift and capture were running and that of bist had not begun, so sdc,
 constrained, exceptions, clocks, goals, faults and record have no finding and the run has no verdict. The release
-bars therefore still need a run of their own of about three hours, and release 1.0 is not tagged.
+bars therefore still needed a run of their own.
+
+A fourth start, run rel2, ran alone on the machine at ``-j 6``: ``signoff run signoff/fru.toml -j 6 --release
+--out build/signoff/release`` in a clean clone of commit 0a3332b, which changes only records and documents
+against 7023e30, again reading run s6's layout. Its verdict is **SIGNOFF PASS**: 30 checks pass and four have
+nothing to judge (frozen, antenna, rebuilt, levels). It took 2 hours 2 minutes; the machine peaked at 32.8 GB.
+The record check passed 23 of 23 items: no measured figure is missing from ``runs/signoff.csv``, none recorded
+went unmeasured, and each of the 21 figures equals run s6's (setup 63.28 ps, hold 3.326 ps, 99.27 mW, 26,161
+µm² of cells, 1.7988e6 µm of wire, 19 exceptions on 6,677 endpoints among them), inside the 2% tolerance. The
+run's 38 inputs (the DEF, GDS and synthesized netlist of the layout, the four mode constraints, the design
+description and the RTL among them) have the same checksums in its report as in run s6's. The mutant check
+again passed with the same two survivors of the default draw, and the faults check again caught 9 of 9.
+
+The verdict lines of run rel2's log::
+
+  signoff 1.6d: fru (block, asap7); logs in build/signoff/release
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 70 s
+  PASS  bench        17 of 17 items passed, 92 s
+  PASS  structure    7 of 7 items passed, 128 s
+  PASS  design       14 of 14 items passed, 129 s
+  PASS  placement    4 of 4 items passed, 137 s
+  PASS  grid         7 of 7 items passed, 184 s
+  PASS  coverage     3 of 3 items passed, 289 s
+  PASS  crossings    13 of 13 items passed, 485 s
+  PASS  rtl          6 of 6 items passed, 883 s
+  PASS  equiv        6 of 6 items passed, 1276 s
+  PASS  macros       11 of 11 items passed, 1371 s
+  PASS  lvs          7 of 7 items passed, 1384 s
+  PASS  gatesim      24 of 24 items passed, 2056 s
+  PASS  electrical   25 of 25 items passed, 2763 s
+  PASS  parasitics   3 of 3 items passed, 2768 s
+  PASS  slack        84 of 84 items passed, 2794 s
+  PASS  corners      17 of 17 items passed, 2794 s
+  PASS  power        5 of 5 items passed, 3385 s
+  PASS  ir           2 of 2 items passed, 3893 s
+  PASS  drc          3 of 3 items passed, 3977 s
+  PASS  routing      6 of 6 items passed, 4357 s
+  PASS  mutants      2 of 2 items passed, 4499 s
+  PASS  exceptions   3 of 3 items passed, 7222 s
+  PASS  constrained  33 of 33 items passed, 7224 s
+  PASS  clocks       44 of 44 items passed, 7224 s
+  PASS  sdc          40 of 40 items passed, 7225 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 68 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS fru: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.0 is tagged ``v1.0`` on the commit that records run rel2 in the README and the release notes.
 
 Excerpt of the sign-off log
 ---------------------------
