@@ -17,10 +17,12 @@ scan shift through all 16 chains, BIST through the TAP, the four-state reset, th
 clock tree and the hand-off package. ``signoff/pending`` holds no row.
 
 The release bars (``signoff run signoff/fru.toml --release``), which compare the figures with the record and
-allow no open item, have no verdict yet. Two starts beside run s6 ran out of memory. A third, alone on the
-machine on commit 916b527, which holds run s6's record, passed 23 checks and was stopped without a verdict while
-its four constraint audits were still running (*Sign-off run s6*, section *The release run*). The tag ``v1.0`` is
-set once a run with the release bars passes.
+allow no open item, passed in run rel2: the command alone on the machine, in a clean clone of commit 0a3332b,
+reading run s6's layout, gave **SIGNOFF PASS** with 30 checks passing in 2 hours 2 minutes. Its record check
+found each of the 21 figures of ``runs/signoff.csv`` within its tolerance, and its 38 inputs, the layout among
+them, have the same checksums as run s6's (*Sign-off run s6*, section *The release run*). The tag ``v1.0``
+marks the commit that records run rel2 in the README and in these notes; its design files are those of
+7023e30.
 
 What the block does
 ===================
@@ -75,7 +77,6 @@ Open items
 
 No sign-off check and no project check fails, so no target is open. What is not done:
 
-- The release bars have no verdict yet (see above).
 - Scan capture has no test patterns and no simulation, and no simulation has timing annotation.
 - The SRAM macros are typical-only models without layout, so their timing, power and drop are estimates.
 

@@ -27,11 +27,12 @@ the TAP, the four-state reset, the SLVT share, the outline, the clock tree and t
 `signoff/pending` holds no row. `runs/s6_signoff.rst` gives each check's verdict, and `runs/signoff.csv` holds
 the figures that the run recorded.
 
-Commit 7023e30 is the layout of release 1.0 (`doc/release_notes.rst`). The release bars
-(`signoff run signoff/fru.toml --release`) have not given a verdict yet, so 1.0 is not tagged. Two starts beside
-run s6 ran out of memory. A third, alone on the machine on commit 916b527, which holds run s6's record, passed 23
-checks in 1 hour 48 minutes and was stopped, without a verdict, while its constraint audits were still running
-(`runs/s6_signoff.rst`). Commits after 7023e30 change records and documents only.
+Commit 7023e30 is the layout of release 1.0 (`doc/release_notes.rst`). The release bars passed on it in run
+rel2, `signoff run signoff/fru.toml --release` alone on the machine in a clean clone of commit 0a3332b, reading
+run s6's layout: **SIGNOFF PASS**, 30 checks pass in 2 hours 2 minutes, and record finds each of the 21 figures
+in `runs/signoff.csv` within its tolerance. Its 38 inputs have the same checksums as run s6's, the layout among
+them. Commits after 7023e30 change records and documents only. The tag `v1.0` marks the commit that records
+run rel2 in this README.
 
 The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed at 337.338 by 224.910 µm (core
 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock tree.
@@ -114,9 +115,10 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   buffers along the north edge (`runs/ir2_grid.rst`).
 - A full sign-off run takes about three hours on this machine (run s6: 3 hours 0 minutes), most of it in twelve
   timing sessions, DRC on the sampled windows and four constraint audits of about 100 minutes each. Its main
-  process takes up to 19 GB, so two runs side by side do not fit in the machine's 47 GB.
-- CI passed on clean clones of commits 7023e30 and cdbfc8d (6 passed, 0 failed, in 20 to 30 minutes with four
-  cores). Later commits change records and documents only, and CI was not run on them again.
+  process takes up to 19 GB, so two runs side by side do not fit in the machine's 47 GB. The release bars alone
+  took 2 hours 2 minutes (run rel2).
+- CI passed on clean clones of commits 7023e30, cdbfc8d and 0a3332b (6 passed, 0 failed, in 11 to 30 minutes).
+  Later commits change records and documents only.
 
 ## Using the repository
 
