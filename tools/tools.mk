@@ -7,8 +7,9 @@ THREADS := 4
 SYNTHESIS = TMPDIR=/tmp gatesyn tools/synth.tcl
 SYNTHESIS_SUMMARY = grep -h 'FLOW-040'
 
-# Place and route: runs one flow script and exits, failing on a Tcl error
-LAYOUT = TMPDIR=/tmp laypnr -exit -threads $(THREADS)
+# Place and route: runs one flow script and exits, failing on a Tcl error. The flow's calls of the router's own
+# commands and options are procedures in layout.tcl, which flow/setup.tcl sources.
+LAYOUT = TMPDIR=/tmp FLOW_TOOL_PROCS=tools/layout.tcl laypnr -exit -threads $(THREADS)
 
 # Reference netlist of the RTL for the equivalence check, without the scan outputs that stitching drives
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
