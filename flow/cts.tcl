@@ -32,8 +32,7 @@ foreach inst [$block getInsts] {
 
 # Build the trees with clock wires on M5
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew -no_inverters
+flow_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -19,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 set rules $platform/rcx_patterns.rules
 
 proc extract {} {
-  extract_parasitics -for_timing -ext_model_file $::rules
+  flow_extract_for_timing $::rules
 }
 
 proc report_stage {label} {
@@ -209,8 +209,7 @@ report_stage "SRAM clocks set"
 
 # Repair the last misses on extracted wires, routing and extracting again each round
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rules]
+flow_repair_routed $rules $routed_setup_margin $routed_hold_margin
 set_dont_use $dont_use_cells
 
 # Check the antenna rules and the router's result

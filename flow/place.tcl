@@ -8,7 +8,7 @@ source flow/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
 
 # Place for timing
-global_placement -timing_driven -density $place_density -random_seed 1
+flow_global_placement $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -34,10 +34,9 @@ detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
 write_db $build_dir/route/detailed.odb
 
 # Repair on extracted wires, routing each round again
-set_extraction_rules_file $platform/rcx_patterns.rules
+flow_extraction_rules $platform/rcx_patterns.rules
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+flow_repair_routed $platform/rcx_patterns.rules $routed_setup_margin $routed_hold_margin
 set_dont_use $dont_use_cells
 
 # Check the antenna rules, which ASAP7's technology LEF leaves empty
@@ -49,7 +48,7 @@ write_db $build_dir/route/fru.odb
 write_def $build_dir/route/fru.def
 
 # Report the stage
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow_extract_for_timing $platform/rcx_patterns.rules
 report_design_area
 puts "route: routed, worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
 puts "route: routed, worst hold slack [format %.1f [sta::worst_slack -min]] ps, total [format %.1f [sta::total_negative_slack -min]] ps"

@@ -2,6 +2,11 @@
 
 source flow/config.tcl
 set_thread_count $threads
+# The router's own commands and options, as procedures that the make include names
+if {![info exists ::env(FLOW_TOOL_PROCS)]} {
+  error "setup: FLOW_TOOL_PROCS names no file of layout procedures"
+}
+source $::env(FLOW_TOOL_PROCS)
 set build_dir $::env(BUILD_DIR)
 set libs $platform/lib/NLDM
 

@@ -43,7 +43,7 @@ puts $summary [format "mode %s worst_slack_ps %.1f total_negative_slack_ps %.1f"
 puts [format "timing %s: worst setup slack %.1f ps, total %.1f ps" $mode $worst $total]
 # Hold at each corner on routed stages
 if {$routed} {
-  report_checks -path_delay min -group_path_count 20 -sort_by_slack -scene fast > $out_dir/${mode}_hold.txt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -scenes fast > $out_dir/${mode}_hold.txt
   foreach scene {slow fast} {
     set setup [sta::worst_slack -max -scene $scene]
     set hold [sta::worst_slack -min -scene $scene]
