@@ -48,5 +48,10 @@ run_step clocks make --no-print-directory clock-check
 run_step handoff make --no-print-directory handoff
 
 printf '%s\n' "${results[@]}"
+# Open items: the rows of tb/pending, the one list the sign-off command reads
+echo "Open items in tb/pending:"
+if ! grep -Ev '^[[:space:]]*(#|$)' tb/pending | sed 's/^/    /'; then
+    echo "    none"
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -24,15 +24,14 @@ routing, equivalence with the RTL, the gate-level testbench, the mutants, the go
 five have nothing to judge (no antenna rules in the kit, no frozen or rebuilt view, no lower level, and the
 record that the run wrote). Every project check passes as well: scan shift through all 16 chains, BIST through
 the TAP, the four-state reset, the SLVT share, the outline, the clock tree and the hand-off package.
-`signoff/pending` holds no row. `runs/s6_signoff.rst` gives each check's verdict, and `runs/signoff.csv` holds
+The list of open items held no row. `runs/s6_signoff.rst` gives each check's verdict, and `runs/signoff.csv` holds
 the figures that the run recorded.
 
 Commit 7023e30 is the layout of release 1.0 (`doc/release_notes.rst`). The release bars passed on it in run
 rel2, `signoff run signoff/fru.toml --release` alone on the machine in a clean clone of commit 0a3332b, reading
 run s6's layout: **SIGNOFF PASS**, 30 checks pass in 2 hours 2 minutes, and record finds each of the 21 figures
 in `runs/signoff.csv` within its tolerance. Its 38 inputs have the same checksums as run s6's, the layout among
-them. Commits after 7023e30 change records and documents only. The tag `v1.0` marks the commit that records
-run rel2 in this README.
+them. Commits after 7023e30 up to ec3149f change records and documents only.
 
 The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed at 337.338 by 224.910 µm (core
 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock tree.
@@ -153,12 +152,12 @@ Python 3.11 with pytest and NumPy runs the reference model.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `fru` |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench and `tb/pending`, the list of open items that the sign-off command reads; both the testbench and the workload files in `tests/cases/` and `tests/netlist/` are locked copies of the specification's |
 | `tests/` | model tests, test inputs in `tests/cases/`, macro and cell models in `tests/models/` |
 | `model/` | the reference model, the workload generator and the queue model |
 | `constraints/` | one SDC per mode, and the layout flow's own |
 | `flow/` | the layout scripts, one per stage |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, limits and open items |
+| `signoff/` | sign-off configuration, limits and bump map |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, design review, integration notes, test-mode notes and release notes |
