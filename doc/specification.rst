@@ -579,6 +579,51 @@ the README.
      - 1.5:1, 54% utilization
      - The project's layout check.
 
+Release 1.1 targets
+-------------------
+
+Release 1.1 keeps the RTL, the outline and the pins of release 1.0 and rebuilds the ``clk`` tree, so that a
+chip top that times the block flat, and reads hold on the block's own paths 4 to 6 ps worse than the block
+alone, keeps hold margin. These are the project's own targets for it, measured by the same scripts as 1.0's
+(1.0's figures from run s6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Target
+     - Measured by
+   * - Hold at FF
+     - +6.0 ps or more in every mode (1.0: +3.3 ps)
+     - Sign-off timing with extracted parasitics.
+   * - ``clk`` spread at the registers
+     - 60 ps or less at SS (1.0: 109.2 ps), 35 ps or less at FF (1.0: 50.8 ps)
+     - The clock check (``make clock-check``), which also holds every SRAM clock 20 to 100 ps ahead of its
+       driving registers at SS and FF.
+   * - Hold buffers in the final layout
+     - 2,900 or fewer (1.0: 5,810)
+     - ``scripts/hold_classes.py`` on the final netlist, by class as in the hold-buffer record.
+   * - Setup at SS
+     - +54 ps or more in func, capture and bist (1.0: +63.3 ps)
+     - Sign-off timing.
+   * - Workload power
+     - 99.27 mW or less (1.0)
+     - Sign-off power.
+   * - Standard-cell area of the final layout
+     - no more than 1.0's
+     - Sign-off's area figure.
+   * - VDD drop
+     - 2.13% or less (1.0)
+     - Sign-off IR drop.
+   * - Timing exceptions
+     - none beyond 1.0's
+     - The constraints and sign-off's exception audit.
+
+Every target and check of 1.0 holds as well: SIGNOFF PASS, and the project's own checks (scan shift through every
+chain, BIST through the TAP within 5,000 cycles, four-state reset, SLVT share, outline, clock check, hand-off
+check).
+
 
 Sizes and margins
 =================

@@ -7,6 +7,9 @@ import sys
 
 # Skew at the registers of one clock is held to a tenth of its period, the tree's share of the cycle
 MAX_SKEW_SHARE = 0.10
+# The clk tree's spread at the registers, by corner: the targets of release 1.1 (specification, section
+# Release 1.1 targets), which leave the chip top hold margin
+MAX_SPREAD_PS = {("clk", "SS"): 60.0, ("clk", "FF"): 35.0}
 # The SRAMs hold their inputs for 50 ps, so their clock leads the driving registers by about that much
 MIN_SRAM_LEAD_PS = 20.0
 # A longer lead takes more than the read path's slack can give
@@ -87,6 +90,10 @@ def judge_clocks(report, verdict):
         verdict.check(f"{label} skew", skew <= limit,
                       f"{skew:.1f} ps between the registers (limit {limit:.1f} ps, "
                       f"{100 * MAX_SKEW_SHARE:.0f}% of {properties['period']:.1f} ps)")
+        target = MAX_SPREAD_PS.get((clock, corner))
+        if target is not None:
+            verdict.check(f"{label} spread", skew <= target,
+                          f"{skew:.1f} ps between the registers (target {target:.1f} ps)")
 
 
 def judge_srams(report, verdict):
