@@ -69,8 +69,27 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Cell of every clock gate in the layout
+set clock_gate_cell ICGx1_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 50
+# Leaves of the clk tree that arrive early get a delay cell ahead of their driver, so that every leaf lands in a
+# band below the latest one at SS and at FF (flow/clock_balance.tcl). The bands at the tree stage leave room for
+# what routing adds (runs/k2_clock_tree.rst). The guesses are the cells' delays at SS into one buffer input,
+# from the Liberty tables, until measured.
+set clock_balance_band_slow 40
+set clock_balance_band_fast 20
+set clock_balance_fast_ratio 0.58
+set clock_balance_rounds 3
+# Where in the band a delayed leaf aims, as a share of the band above its bottom
+set clock_balance_aim 0.5
+# No setup reserve: every early leaf is delayed. With a reserve of 30 ps, 18 leaves stayed early for the
+# paths they launch, and the FF spread came out at 41 ps against the target of 35.
+set clock_balance_setup_reserve ""
+set clock_balance_guess {BUFx3_ASAP7_75t_L 20 BUFx2_ASAP7_75t_L 22 HB1xp67_ASAP7_75t_L 28 HB2xp67_ASAP7_75t_L 39
+  HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 63}
+set clock_balance_cells {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The AXI tree is delayed at its root to the core tree's mean arrival, in coarse and then fine steps.
 set axi_clock_tolerance 10
 set axi_clock_coarse_step 160
@@ -80,16 +99,21 @@ set axi_clock_fine_cell BUFx2_ASAP7_75t_L
 # that at the slow corner, so that it stays between 20 and 100 ps at both.
 set sram_clock_corner fast
 set sram_clock_lead 40
-set sram_clock_reach 160
+set sram_clock_reach 200
 set sram_clock_buffer BUFx12_ASAP7_75t_L
-set sram_clock_buffer_delay 35
+set sram_clock_tap BUFx6f_ASAP7_75t_L
+set sram_clock_buffer_delay 45
+# Delay of the wire from the tap beside the feed to the SRAM clock buffer, first guess, in ps an um
+set sram_clock_wire_delay 0.1
 set sram_clock_tolerance 12
 set sram_clock_attempts 14
 
 # Repair
 set setup_margin 10
-set hold_margin 5
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delay cells that hold repair may use. The RVT ones give the most delay for their size; with the LVT ones
+# alone the repair took BUFx2 and BUFx4 instead and needed 16% more cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Scan chains
 # The flops are split into a 4 x 4 grid of regions with equal counts, one chain each, and stitched
@@ -100,7 +124,9 @@ set chain_rows 4
 set chain_strip 2.16
 set lockup_cell DLLx1_ASAP7_75t_L
 set routed_setup_margin 5
-set routed_hold_margin 3
+# Hold is repaired on the routed layout alone, to 8 ps: sign-off read hold 1.6 ps below the flow's timing of
+# the change stage in run s6, and the target of release 1.1 is +6.0 ps at FF.
+set routed_hold_margin 8
 
 # Engineering change on the routed layout
 # An SRAM whose clock leads its driving registers at the fast corner by less than the minimum or more than
@@ -110,6 +136,8 @@ set routed_hold_margin 3
 set sram_eco_min_lead 26
 set sram_eco_max_lead 90
 set sram_eco_wire_delay 0.1
+# A new feed drives the tap, whose place stays, so its driver stands near the tap.
+set sram_eco_tap_reach 25
 set sram_eco_attempts 3
 
 # Finish

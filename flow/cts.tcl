@@ -30,6 +30,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates on the faster cell of the plan
+# Synthesis maps every clock gate to ICGx1_ASAP7_75t_R, whose delay sets the gated branches behind the free
+# ones. Each gate takes the faster cell before the tree is built, so that the builder balances with it.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates on $clock_gate_cell"
+detailed_placement
+
 # Build the trees with clock wires on M5
 set_wire_rc -clock -layer $clock_wire_layer
 flow_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
@@ -95,7 +109,7 @@ proc clock_arrival {pin} {
   return $late
 }
 
-# List the nets of the ungated clk tree, each with its driver's location and arrival
+# List the nets of the ungated clk tree, each with its driver's location and output arrival
 set tree_nets {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -105,21 +119,21 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
-      set arrival [clock_arrival [get_pins [$inst getName]/Y]]
-      foreach sink [[$output getNet] getITerms] {
-        lassign [[$sink getInst] getLocation] x y
-        lappend tree_nets [list [$output getNet] $x $y $arrival]
-      }
+      lassign [$inst getLocation] x y
+      lappend tree_nets [list [$output getNet] $x $y [clock_arrival [get_pins [$inst getName]/Y]]]
       lappend pending [$output getNet]
     }
   }
 }
 
 # Give each SRAM a clock buffer of its own, fed from the tree net that clocks it ahead of its driving registers
-# The buffer stands by the macro's clock pin. Its feed is chosen again until the pin's arrival is within
-# reach of the target, because the wire to the buffer adds to the feed's own arrival.
+# The buffer stands by the macro's clock pin, which loads it with 25 fF. A tap beside the driver of the feed
+# drives the wire from there to the buffer, so that the tree net, which the builder balanced without the SRAMs,
+# takes one more input pin and no long wire. The feed is chosen again until the pin's arrival is within reach
+# of the target, learning the delay from the feed to the pin from each try.
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_tap_master [[ord::get_db] findMaster $sram_clock_tap]
 set index 0
 foreach entry $sram_clocks {
   lassign $entry inst old_net
@@ -139,7 +153,7 @@ foreach entry $sram_clocks {
   set drivers [expr {([tcl::mathop::+ {*}$arrivals]) / [llength $arrivals]}]
   set target [expr {$drivers - $sram_clock_lead}]
 
-  # Place the buffer at the clock pin and tie it to the macro
+  # Place the buffer at the clock pin and tie it to the macro, and the tap to the buffer
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -147,11 +161,18 @@ foreach entry $sram_clocks {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set buffer_net [odb::dbNet_create $block sram_clock_$index]
+  $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm clk] connect $buffer_net
+  set tap [odb::dbInst_create $block $sram_tap_master sram_clock_tap_$index]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block sram_clock_feed_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
   incr index
 
-  # Choose the feed, learning the delay from the feed to the pin from each try
+  # Choose the feed: the delay from the tap to the pin grows with the wire to the buffer
   set delay $sram_clock_buffer_delay
   set tried {}
   set best ""
@@ -165,7 +186,7 @@ foreach entry $sram_clocks {
       if {$distance > $sram_clock_reach || $net in $tried} {
         continue
       }
-      set cost [expr {abs($arrival + $delay - $target)}]
+      set cost [expr {abs($arrival + $delay + $sram_clock_wire_delay * $distance - $target)}]
       if {$cost < $choice_cost} {
         set choice $candidate
         set choice_cost $cost
@@ -176,7 +197,9 @@ foreach entry $sram_clocks {
     }
     lassign $choice net x y arrival
     lappend tried $net
-    set input [$buffer findITerm A]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    $tap setLocation $x $y
+    set input [$tap findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -184,29 +207,35 @@ foreach entry $sram_clocks {
     estimate_parasitics -placement
     set reached [clock_arrival [get_pins $name/clk]]
     set error [expr {$reached - $target}]
-    puts [format "cts: %s from %s (%.1f ps) reaches %.1f ps, target %.1f ps" $name [$net getName] $arrival $reached $target]
+    puts [format "cts: %s from %s (%.1f ps, %.0f um) reaches %.1f ps, target %.1f ps" $name [$net getName] \
+      $arrival $distance $reached $target]
     if {abs($error) < abs($best_error)} {
-      set best $net
+      set best [list $net $x $y]
       set best_error $error
     }
     if {abs($error) <= $sram_clock_tolerance} {
       break
     }
-    set delay [expr {$reached - $arrival}]
+    set delay [expr {$reached - $arrival - $sram_clock_wire_delay * $distance}]
   }
   if {$best eq ""} {
     error "cts: no clock tree net within $sram_clock_reach um of $name"
   }
 
   # Keep the best feed
-  set input [$buffer findITerm A]
+  lassign $best net x y
+  $tap setLocation $x $y
+  set input [$tap findITerm A]
   $input disconnect
-  $input connect $best
+  $input connect $net
   if {abs($best_error) > $sram_clock_tolerance} {
     puts "cts: $name misses its clock target by [format %.1f $best_error] ps"
   }
 }
 detailed_placement
+
+# Bring the early leaves of the clk tree into a band below the latest, with the SRAMs hung on it
+source flow/clock_balance.tcl
 
 # Order each chain by clock leaf, so that neighbours in a chain share their clock net
 source flow/scan_reorder.tcl
@@ -223,11 +252,12 @@ if {[info exists ::env(TREE_ONLY)]} {
   exit
 }
 
-# Repair setup, then hold at the fast corner with delay cells allowed
+# Repair setup
+# Hold is repaired on the routed layout alone (flow/route.tcl and flow/eco.tcl). Repaired here on placement
+# estimates and again at global route, the balanced tree took 5,306 hold buffers, and the worst hold path
+# through nine in ten of them kept over 28 ps of slack on the extracted layout; repaired on the routed layout
+# alone, it took 2,249 (runs/k2_clock_tree.rst).
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 

@@ -56,10 +56,11 @@ extract
 report_stage "routed layout"
 
 # SRAM clocks
-# Each SRAM has its own clock buffer beside its clock pin (flow/cts.tcl). Its lead over the mean clock
-# arrival at its driving registers was aimed at the fast corner on estimated wires before routing, and
-# moves by up to 22 ps by the time the wires are routed and extracted. Here it is measured on the extracted
-# layout, and a buffer whose lead lies outside the window is fed from another net of the tree.
+# Each SRAM has its own clock buffer beside its clock pin, driven by a tap beside the driver of its feed, a net
+# of the tree (flow/cts.tcl). Its lead over the mean clock arrival at its driving registers was aimed at the
+# fast corner on estimated wires before routing, and moves by up to 22 ps by the time the wires are routed and
+# extracted. Here it is measured on the extracted layout, and a tap whose lead lies outside the window is fed
+# from another net of the tree whose driver stands near it.
 set sram_entries {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -74,6 +75,15 @@ foreach inst [$block getInsts] {
   }
   if {$buffer eq "" || ![string match sram_clock_buffer_* [$buffer getName]]} {
     error "eco: $name is not clocked by its own SRAM clock buffer"
+  }
+  set tap ""
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  if {$tap eq "" || ![string match sram_clock_tap_* [$tap getName]]} {
+    error "eco: the clock buffer of $name is not fed by its own tap"
   }
   set inputs {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -90,11 +100,11 @@ foreach inst [$block getInsts] {
   if {![llength $drivers]} {
     error "eco: no driving registers found for $name"
   }
-  lappend sram_entries [list $name $buffer $drivers]
+  lappend sram_entries [list $name $tap $drivers]
 }
 
 proc sram_lead {entry} {
-  lassign $entry name buffer drivers
+  lassign $entry name tap drivers
   set sum 0.0
   foreach pin $drivers {
     set sum [expr {$sum + [fast_arrival $pin]}]
@@ -114,7 +124,7 @@ proc tree_nets {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-          && ![string match sram_clock_buffer_* [$inst getName]]} {
+          && ![string match sram_clock_* [$inst getName]]} {
         set output [$inst findITerm Y]
         lassign [$inst getLocation] x y
         lappend nets [list [$output getNet] $x $y [fast_arrival [get_pins [$inst getName]/Y]]]
@@ -139,16 +149,16 @@ set moved {}
 for {set attempt 0} {$attempt < $sram_eco_attempts} {incr attempt} {
   set changed {}
   foreach entry $sram_entries {
-    lassign $entry name buffer drivers
+    lassign $entry name tap drivers
     lassign [sram_lead $entry] mean reached lead
-    set input [$buffer findITerm A]
+    set input [$tap findITerm A]
     set feed [$input getNet]
     puts [format "eco: %s fed from %s, clock at %.1f ps, leads its %d driving registers by %.1f ps" \
       $name [$feed getName] $reached [llength $drivers] $lead]
     if {$lead >= $sram_eco_min_lead && $lead <= $sram_eco_max_lead} {
       continue
     }
-    # Learn the delay from the feed's driver to the pin, and its growth with distance
+    # Learn the delay from the feed's driver through the tap to the pin, and its growth with distance
     set feed_arrival ""
     foreach item $tree {
         if {[lindex $item 0] eq $feed} {
@@ -158,7 +168,7 @@ for {set attempt 0} {$attempt < $sram_eco_attempts} {incr attempt} {
     if {$feed_arrival eq ""} {
       error "eco: the feed [$feed getName] of $name is not a net of the clk tree"
     }
-    lassign [$buffer getLocation] bx by
+    lassign [$tap getLocation] bx by
     lassign [feed_point $feed] fx fy
     set feed_distance [expr {(abs($fx - $bx) + abs($fy - $by)) / double($dbu)}]
     set delay [expr {$reached - $feed_arrival}]
@@ -168,7 +178,7 @@ for {set attempt 0} {$attempt < $sram_eco_attempts} {incr attempt} {
     foreach item $tree {
       lassign $item net x y arrival
       set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
-      if {$distance > $sram_clock_reach || $net eq $feed} {
+      if {$distance > $sram_eco_tap_reach || $net eq $feed} {
         continue
       }
       set estimate [expr {$arrival + $delay + $sram_eco_wire_delay * ($distance - $feed_distance)}]
@@ -179,7 +189,7 @@ for {set attempt 0} {$attempt < $sram_eco_attempts} {incr attempt} {
       }
     }
     if {$choice eq ""} {
-      puts "eco: $name has no other tree net within $sram_clock_reach um"
+      puts "eco: $name has no other tree net within $sram_eco_tap_reach um of its tap"
       continue
     }
     lassign $choice net estimate

@@ -15,12 +15,9 @@ global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "route: global route, worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
-# Repair on the global routes and route the changes again
+# Repair setup on the global routes and route the changes again; hold waits for the routed layout
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
