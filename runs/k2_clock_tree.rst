@@ -19,14 +19,13 @@ The builder's model agrees with the timer
 -----------------------------------------
 
 Run s6's tree stage, stopped right after the builder (flow of commit 7f2e314 with an exit after
-``clock_tree_synthesis``, trial t0), reads::
-
-    [INFO CTS-0901]  Latency 298.7 - 351.9 ps, skew 53.1 ps, largest slew at a register 58.1 ps, wire 119727 um
-    [WARNING CTS-0928] By the timer the registers of clk lie 104.4 ps apart, over all ways and edges, derates included.
+``clock_tree_synthesis``, trial t0), reports for ``clk`` (``tools/log_excerpts.rst``, section *Tree stage of run
+s6, and trial t0 of run k2*): latencies of 298.7 to 351.9 ps and a skew of 53.1 ps by the builder's own
+estimate, and 104.4 ps between the registers "over all ways and edges, derates included" by the timer.
 
 The timer on that database gives late arrivals of 313.7 to 369.5 ps at SS (55.8 ps), which is the builder's
 298.7 to 351.9 ps times the late derate of 1.05, to the tenth of a picosecond. The early arrivals run from 265.0
-to 319.9 ps. CTS-0928's 104.4 ps is the latest late arrival less the earliest early one (369.5 - 265.0): it
+to 319.9 ps. The builder's 104.4 ps by the timer is the latest late arrival less the earliest early one (369.5 - 265.0): it
 counts the ±5% derates on the whole insertion delay as skew, about 49 ps of it. The builder's cell and wire
 model therefore agrees with the timer on its own tree; the clock check does not read early against late, so
 the derate adds only 2.7 ps to the figure it reads.
@@ -34,7 +33,7 @@ the derate adds only 2.7 ps to the figure it reads.
 Within those 55.8 ps the free registers (7,260) arrive at 313.7 to 343.2 ps and the 31,497 behind the 1,015
 clock gates at 323.9 to 369.5 ps, 22 ps later on average. The clock gate (ICGx1_ASAP7_75t_R, the cell that
 synthesis maps every gate to) takes 25 to 55 ps at SS, 41 ps on average, and the builder, whose limit of 50 ps
-is used up by its own reserve for routing (CTS-0911), leaves the gated branches that much behind. The free
+is used up by its own reserve for routing (same excerpt), leaves the gated branches that much behind. The free
 registers sit at tree depth 5, the gated ones at 6 to 8.
 
 The SRAM clock buffers double the spread
@@ -143,7 +142,7 @@ s6     1.0 flow                                                      110.9 ps  5
 t0     1.0 flow, stopped after the builder                           55.8 ps   43.4 ps  the builder's tree, times 1.05
 t1     SRAM buffer beside the feed, driving the wire to the pin      62.2 ps   43.9 ps  SRAMs 27 to 89 ps late: dropped
 t2     t1 with the SRAM nets typed as clock nets                     62.2 ps   44.0 ps  no change: dropped
-t3     t2 with the router's repair_clock_tree after the builder      61.7 ps   44.2 ps  no gain: dropped
+t3     t2 with the router's own tree repair after the builder        61.7 ps   44.2 ps  no gain: dropped
 t4     tap beside the feed, buffer by the pin                        58.5 ps   43.4 ps  kept
 t5     t4 with every clock gate on ICGx1_ASAP7_75t_L                 46.4 ps   42.3 ps  kept; insertion 18 ps less at SS
 t6     t4 with every clock gate on ICGx2_ASAP7_75t_L                 57.7 ps   43.6 ps  dropped
@@ -207,7 +206,7 @@ figure                           run s6 (1.0)           run s7 (1.1)
 ``clk`` spread at FF             50.8 ps                30.7 ps
 ``clk`` mean at SS and FF        314.0 and 185.2 ps     297.8 and 179.3 ps
 SRAM leads at FF                 28.1 to 44.5 ps        26.8 to 48.7 ps
-builder's report (CTS-0901)      298.7 to 351.9 ps,     288.0 to 331.6 ps,
+builder's report                 298.7 to 351.9 ps,     288.0 to 331.6 ps,
                                  skew 53.1 ps           skew 43.6 ps
 clock-tree cells on ``clk``      2,965 buffers          2,980 buffers, 853 delay cells
                                                         in the leaves, 10 SRAM taps
