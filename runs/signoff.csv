@@ -6,17 +6,17 @@ fru,bench_drain_cycles_dilute,1914
 fru,bench_latency_cycles,7
 fru,bench_updates_per_cycle,3.672
 fru,bench_updates_per_cycle_dilute,3.546
-fru,cell_area_um2,26160.6
+fru,cell_area_um2,26003.4
 fru,core_area_um2,73460.4
 fru,die_area_um2,75870.7
 fru,die_aspect,1.49988
 fru,excepted_endpoints,6677
 fru,exceptions,19
-fru,hold_slack_ns,0.003326
+fru,hold_slack_ns,0.008994
 fru,max_delays_ns,33.333
 fru,period_ns,1.111
-fru,power_mw,99.2699
-fru,setup_slack_ns,0.06328
+fru,power_mw,99.5153
+fru,setup_slack_ns,0.076352
 fru,synth_cells,125670
 fru,timed_endpoints,362432
-fru,wire_length_um,1.79878e+06
+fru,wire_length_um,1.78834e+06

@@ -50,7 +50,10 @@ run_step handoff make --no-print-directory handoff
 printf '%s\n' "${results[@]}"
 # Open items: the rows of tb/pending, the one list the sign-off command reads
 echo "Open items in tb/pending:"
-if ! grep -Ev '^[[:space:]]*(#|$)' tb/pending | sed 's/^/    /'; then
+rows=$(grep -Ev '^[[:space:]]*(#|$)' tb/pending)
+if [ -n "$rows" ]; then
+    printf '%s\n' "$rows" | sed 's/^/    /'
+else
     echo "    none"
 fi
 echo "$passed passed, $failed failed"
