@@ -24,10 +24,11 @@ the block's registers. The block's timing model gives its internal clock inserti
 side against it. The block was timed with every input driven by a BUFx4_ASAP7_75t_L and every output loaded with
 10 fF.
 
-Balance the chip's trees to the block's insertion delays below, which run s6 measured from each clock pin to
-the block's registers on the final layout (late arrivals of the rising edge, with the 5% derate). The
-``s_axi_aclk`` root inside the block is delayed so that its registers see the clock at the mean arrival of the
-``clk`` registers, so deliver both clocks to their pins with the same latency.
+Balance the chip's trees to the block's insertion delays below, which run s7 (release 1.1) measured from each
+clock pin to the block's registers on the final layout (late arrivals of the rising edge, with the 5% derate,
+and the clock pins driven ideally as in the timing models). The ``s_axi_aclk`` root inside the block is delayed
+so that its registers see the clock near the mean arrival of the ``clk`` registers, 16.5 ps later at SS and 4.2 ps
+earlier at FF, so deliver both clocks to their pins with the same latency.
 
 .. list-table::
    :header-rows: 1
@@ -40,23 +41,24 @@ the block's registers on the final layout (late arrivals of the rising edge, wit
      - Spread at SS and FF, ps
    * - ``clk``
      - 38,757
-     - 277.7 to 386.9 (314.0)
-     - 161.3 to 212.1 (185.2)
-     - 109.2 and 50.8
+     - 268.0 to 323.2 (297.8)
+     - 165.2 to 195.9 (179.3)
+     - 55.2 and 30.7
    * - ``s_axi_aclk``
      - 86
-     - 338.9 to 340.4 (339.8)
-     - 187.8 to 189.5 (188.7)
+     - 313.4 to 314.9 (314.3)
+     - 174.2 to 176.0 (175.1)
      - 1.5 and 1.8
    * - ``tap_tck``
      - 58
-     - 68.4 to 72.5 (70.0)
-     - 43.9 to 48.4 (45.1)
-     - 4.2 and 4.4
+     - 68.2 to 72.1 (70.0)
+     - 44.1 to 48.2 (45.3)
+     - 4.0 and 4.1
 
-The ten SRAM clock pins are reached ahead of the registers that drive them, by 27.0 to 86.4 ps at SS and 28.1 to
-44.5 ps at FF (run s6).
-
+Against release 1.0 (run s6) the ``clk`` tree arrives 16.2 ps earlier on average at SS and 5.9 ps earlier at FF,
+and spreads over half as much (1.0: 277.7 to 386.9 ps at SS, mean 314.0, and 161.3 to 212.1 ps at FF, mean
+185.2). A chip top balanced to 1.0's figures must be balanced again. The ten SRAM clock pins are reached ahead of
+the registers that drive them, by 34.6 to 92.0 ps at SS and 26.8 to 48.7 ps at FF (run s7).
 
 TDO
 ===
@@ -160,11 +162,12 @@ static IR drop limit of 3% per rail at 1.25 times the workload's power, because 
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.
 
-Run s6's sign-off gives the block 99.27 mW on the workload at SS with the func clocks: 64.77 mW in the SRAMs (the
-power their models state), 7.48 mW in the clock network and 2.38 mW of leakage. At that power its static drop is
-2.13% (13.4 mV) on VDD and 1.60% (10.1 mV) on VSS, fed at the bumps above as ideal sources, against the 2.4% that
-sign-off allows at the workload's power. A static drop grows in proportion to the current, so at 1.25 times the
-workload's power the block uses about 2.66% of the 3% on VDD and 2.00% on VSS. Those two figures are scaled from
+Run s7's sign-off (release 1.1) gives the block 99.52 mW on the workload at SS with the func clocks: 64.77 mW in
+the SRAMs (the power their models state), 8.09 mW in the clock network and 2.42 mW of leakage (release 1.0, run
+s6: 99.27, 7.48 and 2.38 mW). At that power its static drop is 2.13% (13.4 mV) on VDD and 1.60% (10.1 mV) on VSS,
+fed at the bumps above as ideal sources, against the 2.4% that sign-off allows at the workload's power. A static
+drop grows in proportion to the current, so at 1.25 times the workload's power the block uses about 2.66% of the
+3% on VDD and 2.00% on VSS. Those two figures are scaled from
 the sign-off run, not computed in a run of their own. The SRAM part of the power, and so of the drop, rests on the
 macros' stated figures, not on a layout.
 

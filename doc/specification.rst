@@ -387,34 +387,37 @@ Clock trees
 -----------
 
 Each clock has its own tree, built after the chains are stitched, with clock wires on M5 and a skew limit of
-50 ps. The ``clk`` tree reaches its registers 300 to 350 ps after the port. The ``s_axi_aclk`` tree, with 86
-registers, came out about 250 ps earlier, which made every path from the register port into the core a
-hold repair. Its root therefore gets delay cells until its mean arrival at the registers is within 10 ps of the
-``clk`` tree's.
+50 ps for the builder. Every clock gate takes ICGx1_ASAP7_75t_L in the layout before the tree is built; the RTL
+and synthesis name ICGx1_ASAP7_75t_R, whose 25 to 55 ps at SS left the gated branches 22 ps behind the free ones
+(``runs/k2_clock_tree.rst``). The ``clk`` tree reaches its registers 270 to 325 ps after the port at SS on the
+final layout. The ``s_axi_aclk`` tree, with 86 registers, would come out about 250 ps earlier, which would make
+every path from the register port into the core a hold repair. Its root therefore gets delay cells until its mean
+arrival at the registers is within 10 ps of the ``clk`` tree's.
 
 The SRAM clock pins are taken off the tree before it is built and each macro gets a clock buffer of its own by
-its clock pin. The buffer is fed from the ``clk`` tree net, within 160 µm, that brings the macro's clock pin
-closest to 40 ps ahead of the mean arrival at the registers that drive its inputs at FF, where the SRAM hold
-binds (see `SRAM hold`_). A feed is tried, timed and replaced until the pin is within 12 ps of that aim. A
-buffer's lead at SS is about 1.6 times its lead at FF, so the lead comes to about 25 to 85 ps at SS, around the
-plan's 50 ps.
+its clock pin, which loads it with 25 fF. A tap, a smaller buffer beside the driver of the chosen ``clk`` tree net,
+drives the wire from there to the macro's buffer, so that the tree net, which the builder balanced without the
+SRAMs, takes one more input pin and no long wire; in release 1.0 the wire hung on the tree net itself and doubled
+the spread at the registers. The feed is the tree net, within 200 µm, that brings the macro's clock pin closest
+to 40 ps ahead of the mean arrival at the registers that drive its inputs at FF, where the SRAM hold binds (see
+`SRAM hold`_). A feed is tried, timed and replaced until the pin is within 12 ps of that aim.
 
-The lead then moves by up to 22 ps by the time the wires are routed, because routed clock wires replace the
-estimate and the driving registers' leaves move with them. The engineering change stage after routing
+The builder balances its own tree to about 45 ps at SS. Every leaf of the ``clk`` tree, a net that drives
+register clock pins, whose registers arrive more than 40 ps before the latest leaf at SS or more than 20 ps before
+it at FF then gets a delay cell ahead of its driver, chosen from measured delays to land it in that band at both
+corners (``flow/clock_balance.tcl``). Nothing is made faster, so the insertion delay does not grow at the top.
+At the registers the routed ``clk`` tree spreads over 55.2 ps at SS and 30.7 ps at FF (late arrivals with the
+derate, run s7), within the clock check's 10% of the period (111.1 ps) and the release-1.1 targets of 60 and 35
+ps.
+
+The lead moves by a few picoseconds by the time the wires are routed. The engineering change stage after routing
 (``flow/eco.tcl``) therefore measures every lead again at FF on the extracted layout. A macro whose lead lies
-outside 26 to 90 ps is fed again from the tree net that brings it nearest 40 ps, and the change is routed and
-extracted again, up to three times. The minimum of 26 ps keeps 6 ps for fill and the final routing above the
-floor of 20 ps that the clock check applies. The same stage repairs any setup, hold, slew or capacitance
+outside 26 to 90 ps is fed again, from a tree net whose driver stands within 25 µm of its tap, and the change is
+routed and extracted again, up to three times. The minimum of 26 ps keeps 6 ps for fill and the final routing
+above the floor of 20 ps that the clock check applies. Hold is repaired on the routed layout alone, by the
+routing stage and this stage, to a margin of 8 ps with the HB delay cells allowed: 3,619 hold buffers in run s7,
+where a tree like it, repaired on placement and global-route estimates as well, took 5,306 (run k2, trial b1). The same stage repairs any setup, slew or capacitance
 violation left on the extracted layout, and each mode is then timed at SS and FF on its parasitics.
-
-The builder's 50 ps is its aim for its own estimate of the tree. At the registers the routed ``clk`` tree
-spreads over about 109 ps at SS and 51 ps at FF (late arrivals with the derate, run s6). Most of that lies
-between the branches behind the 1,015 clock gates that synthesis infers, which hold 31,497 of the 38,757
-registers and which the builder balances against the free branches only coarsely. The free registers alone
-spread over 72 ps at SS, between leaves (``runs/k1_clock_skew.rst``). A tighter limit for the builder cut the
-spread by 9 ps for 47 ps more insertion delay and a third more hold buffers, so the limit stays. The spread at
-the registers is held to 10% of the period (111.1 ps) at SS and FF, which the clock check tests, and setup and
-hold are closed on the propagated clocks.
 
 
 Test

@@ -6,8 +6,15 @@ These notes tell you, the chip-top integrator, how to put ``fru`` into each of i
 again: scan shift, scan capture, memory BIST through the TAP, and the INTEST isolation. The ports, registers and
 TAP are defined in the *Leatherback-FRU interface*. The clocks, resets, TDO re-timing and hand-off views are in
 the *Leatherback-FRU integration notes*. Figures marked "run s6" come from run s6 (``make signoff`` on a clean
-clone of commit 7023e30), as recorded in *Sign-off run s6*. The other figures come from the RTL or the
-interface.
+clone of commit 7023e30, release 1.0), as recorded in *Sign-off run s6*. The other figures come from the RTL or
+the interface.
+
+Release 1.1 (run s7, commit b6b5f1b, *Sign-off run s7*) changes none of what these notes describe. Its chains have
+the same flops, lengths, clock segments, lockup latch and inversions as run s6's, in another order within each
+chain, since the flow orders them by the branches of the new clock tree; ``chains.tsv`` in the hand-off package
+gives that order. Its simulations gave the same figures: shift through all 16 chains, BIST done 3,349 cycles after
+the start request, ``ingress_ready`` 262 cycles after the core reset release and 4 cycles after leaving BIST. Its
+sign-off slack in the four modes is +76.4 ps of setup at SS (+3,359.9 ps in shift) and +9.0 ps of hold at FF.
 
 
 Modes at a glance
