@@ -20,18 +20,18 @@ This README describes release 1.1, the layout of commit b6b5f1b. Release 1.1 kee
 and the pin order of release 1.0 and rebuilds the `clk` tree and the hold repair, so that a chip top timing the
 block flat keeps hold margin (specification, section *Release 1.1 targets*; `runs/k2_clock_tree.rst`).
 
-Run s7, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit b6b5f1b, took the RTL to a routed, filled
-and changed layout, its GDS and the hand-off views in 10 minutes, and ran the sign-off command on all four modes
-(func, shift, capture, bist) at SS, TT and FF. Its verdict is **SIGNOFF PASS**: 29 checks pass, among them setup and hold in every mode, the four
-constraint audits, the static IR drop, DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the
-mutants, the goals and the planted faults, and five have nothing to judge (no antenna rules in the kit, no frozen
-or rebuilt view, no lower level, and the record that the run wrote).
-Every project check passes as well: scan shift through all 16 chains, BIST through the TAP, the four-state
-reset, the SLVT share, the outline, the clock tree (with the release-1.1 spread targets) and the hand-off package.
-`tb/pending` lists the two release-1.1 targets that
-the layout misses, the hold-buffer count and the workload power, with their figures and causes. `runs/s7_signoff.rst` gives each check's verdict, and `runs/signoff.csv` holds the
-figures that the run recorded. The release bars of 1.1 (`signoff run signoff/fru.toml --release`) have not run
-yet; they need the machine alone for about two hours after the record is committed.
+Run s7, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6` on a clean clone of commit b6b5f1b, took the RTL to a
+routed, filled and changed layout, its GDS and the hand-off views in 10 minutes, and ran the sign-off command on
+all four modes (func, shift, capture, bist) at SS, TT and FF in 2 hours 20 minutes. Its verdict is **SIGNOFF
+PASS**: 29 checks pass, among them setup and hold in every mode, the four constraint audits, the static IR drop,
+DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants, the goals and the planted
+faults, and five have nothing to judge (no antenna rules in the kit, no frozen or rebuilt view, no lower level, and
+the record that the run wrote). Every project check passes as well: scan shift through all 16 chains, BIST through
+the TAP, the four-state reset, the SLVT share, the outline, the clock tree (with the release-1.1 spread targets)
+and the hand-off package. `tb/pending` lists the two release-1.1 targets that the layout misses, the hold-buffer
+count and the workload power, with their figures and causes. `runs/s7_signoff.rst` gives each check's verdict, and
+`runs/signoff.csv` holds the figures that the run recorded. The release bars of 1.1 (`signoff run signoff/fru.toml
+--release`) have not run yet; they need the machine alone for about two hours after the record is committed.
 
 Release 1.0 is the layout of commit 7023e30, signed off in run s6 and through the release bars in run rel2; its
 figures stand in the release notes (`doc/release_notes.rst`, section *Release 1.0*).
