@@ -7,7 +7,9 @@ the hand-off views in 10 minutes, with the clock tree of run k2 (``runs/k2_clock
 sign-off command on all four modes at SS, TT and FF for 2 hours 20 minutes (8,404 s) and the project's own
 checks in under two minutes. Beside it ran a CI dry run of the same commit until its eighth minute, and timing
 sessions of 2 to 4 GB for the records. Its change-stage DEF has the checksum of trial HA of run k2, so run k2's
-figures for HA describe this layout before fill.
+figures for HA describe this layout before fill. Its die area, its DEF's pin section and the pin order of its
+hand-off views (``views/fru.pins``) are byte for byte those of run s6, so the outline, the pins and their order
+stay those of release 1.0.
 
 The verdict is **SIGNOFF PASS**: 29 checks pass and five have nothing to judge (frozen, antenna, rebuilt, levels,
 and record, which wrote the run's 21 figures to ``runs/signoff.csv``). All eight steps of ``scripts/signoff.sh``
