@@ -102,7 +102,8 @@ Open items
   spread 41 ps at FF, against the target of 35 (*Run k2*).
 - The power target of 99.27 mW is missed: 99.52 mW on the workload at SS. The 853 delay cells in the leaves and
   the LVT clock gates raise the clock's share from 7.48 to 8.09 mW, more than the fewer hold buffers save. It
-  stands in ``tb/pending``; one attempt, threshold swaps on spare slack (trial P1), changed no cell.
+  stands in ``tb/pending``. Swapping SLVT cells with spare setup slack to LVT met it on a trial of run s7's
+  layout (99.14 mW in sign-off's power check alone, trial P3), which is not in release 1.1.
 - The release bars of 1.1 have not run.
 - What release 1.0 left undone stands (section *Release 1.0*, *Open items*).
 

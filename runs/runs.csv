@@ -24,3 +24,4 @@ rel,release,signoff run --release (-j 6) on a clean clone of commit 916b527 (run
 rel2,release,signoff run --release (-j 6) on a clean clone of commit 0a3332b (records and documents only after 7023e30) reading run s6's layout; alone on the machine,,26161,55.58,63.3,0.0,63.3,63.3,3511.5,3.3,0,0,SIGNOFF PASS: 30 checks pass; 4 N/A (frozen; antenna; rebuilt; levels); record 23 of 23 (every figure equals run s6's); 38 inputs with run s6's checksums; 2 h 2 min
 k2,cts,frozen RTL; run s6 stitched database; tree trials t0 to t10 (tree stage) and b1 E1 to E13 HA HC (through the change stage),,,,70.0,0.0,,,,9.6,0,not run,cause of the 1.0 spread: SRAM feeds on balanced tree nets and gated branches 22 ps late; HA (flow of commit b6b5f1b): clk spread 55.4 ps at SS and 30.7 ps at FF; 3619 hold buffers; figures of HA on the change stage's extraction (runs/k2_clock_tree.rst)
 s7,signoff,make signoff on a clean clone of commit b6b5f1b (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6); release 1.1 clock tree,,26003,55.36,76.4,0.0,76.4,76.4,3359.9,9.0,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A; IR 2.126% VDD and 1.60% VSS; power 99.52 mW (release-1.1 target 99.27: missed); 3619 hold buffers (target 2900: missed); own checks all pass: scan shift; BIST 3349 cycles; reset; SLVT 4.84%; outline; clock (clk spread 55.2 ps at SS and 30.7 ps at FF); hand-off 40 of 40
+p3,eco,run s7 change-stage database; SLVT cells with over 150 ps of setup slack swapped to LVT (3986 cells; no rerouting); fill and GDS again (trial),,,,73.3,,73.3,73.3,,9.0,0,not run,signoff --only power and slack: SIGNOFF PARTIAL with both passing; power 99.14 mW (run s7: 99.52); not in the flow; trials p1 and p2 (the router recovery of spare slack) changed no cell

@@ -113,5 +113,10 @@ After run s7, trial P1 ran the router's recovery of spare slack for power on run
 threshold swaps alone (no cell made smaller, no buffer removed) with a setup margin of 60 ps, as a first attempt
 at the power target. It changed no cell: its table shows no move in either pass, and setup (+70.0 ps) and hold
 (+9.6 ps) in the flow's timing stayed as they were. Trial P2, the same with a setup margin of 40 ps, changed no
-cell either, and its sign-off power run was stopped unfinished, since it would have timed run s7's layout again. No attempt at the power target has been signed off; the
-power row of ``tb/pending`` stands until one is.
+cell either, and its sign-off power run was stopped unfinished, since it would have timed run s7's layout again. Trial P3 then swapped every SLVT cell whose worst setup slack at SS exceeded 150 ps to the LVT cell of the same
+name and footprint, on the same database: 3,986 of the 7,270 SLVT cells, with no wire rerouted. After the fill
+stage and the GDS merge, ``signoff run signoff/fru.toml --only power,slack`` on that layout gave **SIGNOFF
+PARTIAL** with both checks passing: 99.14 mW on the workload (leakage 2.18 mW against 2.42, internal 43.34 mW
+against 43.47; clock 8.09 mW as before), setup +73.3 ps at SS and hold +9.0 ps at FF. That meets the power target
+on a trial. The swap is not part of the flow, and no full sign-off has run on it; the power row of ``tb/pending``
+stands until one has.

@@ -105,8 +105,10 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   `runs/k2_clock_tree.rst`.
 - Open in `tb/pending`: the workload power of release 1.1 is 99.52 mW against the target of 99.27 mW (1.0's).
   The 853 delay cells in the leaves and the LVT clock gates raise the clock's share from 7.48 to 8.09 mW, more
-  than the 2,191 fewer hold buffers save. One attempt, threshold swaps on spare slack (trial P1), changed no
-  cell; none has been signed off (`runs/s7_signoff.rst`).
+  than the 2,191 fewer hold buffers save. The router's recovery of spare slack changed no cell (trials P1, P2).
+  Swapping the 3,986 SLVT cells with over 150 ps of setup slack to LVT on run s7's layout (trial P3) gave
+  99.14 mW, setup +73.3 ps and hold +9.0 ps in sign-off's power and slack checks alone; it is not in the flow yet
+  and has not been fully signed off (`runs/s7_signoff.rst`).
 - The release bars of release 1.1 have not run. They take the machine alone for about two hours, after the
   record of run s7 is committed.
 - The design holds 125,670 synthesized cells against the requirement's estimate of about 50,000, below the
