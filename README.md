@@ -147,8 +147,8 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 - A full sign-off run takes 2 hours 20 minutes on this machine with six jobs (run s7), most of it in twelve
   timing sessions, DRC on the sampled windows and four constraint audits of 44 to 50 minutes each, two at a time. Its main
   process takes up to 19 GB, so two runs side by side do not fit in the machine's 47 GB.
-- CI passed on a clean clone of commit b6b5f1b (6 passed, 0 failed), and before that on 7023e30, cdbfc8d and
-  0a3332b.
+- CI passed on clean clones of commits b6b5f1b, 06e9f91 and f0af038 (6 passed, 0 failed, in 8 to 14 minutes),
+  and before that on 7023e30, cdbfc8d and 0a3332b. Later commits change documents only.
 
 ## Using the repository
 
