@@ -138,6 +138,12 @@ set sram_eco_max_lead 90
 set sram_eco_wire_delay 0.1
 # A new feed drives the tap, whose place stays, so its driver stands near the tap.
 set sram_eco_tap_reach 25
+
+# Threshold recovery on the routed layout
+# A cell on the SLVT cells that the repairs chose, whose every output keeps more than this setup slack in ps at
+# both corners, goes back to the LVT cell of the same name and footprint, which leaks less; no wire moves.
+# 150 ps is twice the worst setup slack of run s7 and more than an LVT cell's extra delay on any path.
+set vt_recovery_slack 150
 set sram_eco_attempts 3
 
 # Finish

@@ -222,6 +222,40 @@ unset_dont_use $hold_cells
 flow_repair_routed $rules $routed_setup_margin $routed_hold_margin
 set_dont_use $dont_use_cells
 
+# Threshold recovery: SLVT cells with spare setup slack back to LVT, on the extraction of the last repair
+# The LVT cell has the SLVT cell's footprint and pins, so no wire moves. Cells are visited in the database's
+# order and each is judged on the slack left after the swaps before it. Hold is timed again below and in
+# every mode by flow/timing.tcl.
+extract
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master]} {
+    continue
+  }
+  set lvt [string map {_75t_SL _75t_L} $master]
+  if {[[ord::get_db] findMaster $lvt] eq "NULL"} {
+    continue
+  }
+  # An output that no setup check reaches has no slack to lose
+  set worst inf
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst > $vt_recovery_slack} {
+    replace_cell [get_cells [$inst getName]] $lvt
+    incr swapped
+  } else {
+    incr kept
+  }
+}
+puts "eco: $swapped SLVT cells with over $vt_recovery_slack ps of setup slack back to LVT, $kept kept"
+report_stage "after threshold recovery"
+
 # Check the antenna rules and the router's result
 set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
 puts "eco: $antennas antenna violations"
