@@ -225,3 +225,59 @@ about 2,300 buffers with the LVT cells, and those that delayed them about 4,200 
 that brings the FF spread under 35 ps costs about 1,900 buffers, and the RVT delay cells take back about 570
 of them. A tree that meets the FF target by bringing the latest leaves forward instead, where the gated groups
 spread widest, was not built.
+
+The hold buffers again, after run s7
+====================================
+
+Run s7 left the target of 2,900 hold buffers missed (3,619). These trials asked whether a tree that needs less
+lift at FF, from the builder itself or from bringing the latest gated groups forward, needs fewer hold buffers.
+They started from run s6's stitched database with the flow of commit 1fdf288 (the flow of run s7 and the
+threshold recovery of the change stage), and were measured as the trials above. The leaf tables come from
+``flow/clock_balance.tcl``'s first measurement, before any leaf is delayed.
+
+Where the latest leaves are. Before balancing, HA's tree has 2,457 leaves over 173.1 to 212.1 ps at FF; 823
+leaves lie more than 20 ps below the latest and are lifted, by 12,059 ps in all to the middle of the band. The
+105 leaves within 6 ps of the latest all sit behind clock gates, in 35 gated groups of 26 to 32 registers. They
+are late in two ways. Most have a gate fed early from the trunk (median 135.1 ps at the gate's clock pin against
+153.6 ps over all 1,014 gates) and three buffer levels below it (subtree median 57.7 ps against 26.6 ps): the
+group of ``clockgate$_509``, the latest, holds 29 registers in two clusters some 180 µm apart, on ten leaves
+three levels below the gate. Seven have one BUFx16f below a gate on the late trunk leaf ``clkbuf_leaf_97_clk``
+(166.7 ps). Were the latest leaf 6 ps earlier, 236 leaves would need lift, by 3,110 ps.
+
+=====  ============================================================  ========  =======  =====  =====  ============
+trial  change (on HA's flow)                                         SS        FF       setup  hold   hold buffers
+=====  ============================================================  ========  =======  =====  =====  ============
+C1     builder's sink clusters of up to 32 registers within 60 µm,   54.1 ps   46.2 ps  --     --     --
+       tree stage, before balancing (2,611 leaves; 1,741 cells)
+C2     clusters of up to 64 within 40 µm, tree stage, before         39.9 ps   37.6 ps  --     --     --
+       balancing (3,444 leaves, 26 ps later at SS; 1,811 cells)
+C3     the builder's option not to wait for a later tree             44.9 ps   39.0 ps  --     --     --
+       (HA's tree exactly)
+G1     the builder's option to copy clock gates (HA's tree exactly,  44.9 ps   39.0 ps  --     --     --
+       no gate copied)
+D4f    latest gated groups brought forward before balancing: 32      56.5 ps   32.3 ps  +76.4  +10.4  3,779
+       gates fed one trunk level earlier through a delay cell,
+       one group's middle level bypassed; 654 delay cells
+F1f    the builder without the data paths' timing                    47.5 ps   29.9 ps  +36.6  +10.8  3,875
+F2f    F1f with a skew limit of 25 ps (151 delay cells)              50.3 ps   33.0 ps  +63.5  +10.8  5,540
+=====  ============================================================  ========  =======  =====  =====  ============
+
+C1 to C3 and G1 are the builder's spread before balancing at the tree stage; D4f, F1f and F2f are measured on the
+change stage's extraction (setup at SS and hold at FF in func). F1f also fails the clock check: the clock of
+``g_bank[7].u_sram.u_ram`` leads its registers by 103.8 ps at SS.
+
+What they decided:
+
+- The builder's clustering options give a wider or later tree (C1, C2); its options on waiting for later trees
+  and on copying gates change nothing (C3, G1).
+- Less lift does not give fewer hold buffers. D4f lifts 654 leaves instead of 853, yet reads a hold total of
+  -10,010 ps at the tree stage against HA's -7,961 ps and takes 3,779 buffers: a group brought forward launches
+  earlier into the registers it feeds. A tree built without the data paths (F1f, F2f) spreads less before
+  balancing and takes more buffers still (-10,204 and -11,662 ps at the tree stage), and F1f loses setup. In
+  these trials the tree that the builder shapes around the data paths needed fewer buffers than every tighter
+  one: the count follows the skew on the short paths, not the spread over all registers.
+- The builder's own option to copy clock gates copied none (G1). A copy of a gate beside each cluster of its
+  registers, made by the flow, would take the far cluster off the deep subtree; it was not tried, and the
+  sign-off equivalence check of the final netlist against the synthesized one would have to accept it.
+- None is taken into the flow. The hold-buffer row of ``tb/pending`` stays, with HA's 3,619 as the best figure
+  among the trees that meet both spread targets.
