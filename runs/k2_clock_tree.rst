@@ -281,3 +281,30 @@ What they decided:
   sign-off equivalence check of the final netlist against the synthesized one would have to accept it.
 - None is taken into the flow. The hold-buffer row of ``tb/pending`` stays, with HA's 3,619 as the best figure
   among the trees that meet both spread targets.
+
+The routed hold margin
+----------------------
+
+Release 1.1 repairs hold on the routed layout to a margin of 8 ps, set before the spread came down, from run s6,
+where sign-off read hold 1.6 ps below the flow. On HA's tree the flow's own timing in func reads the routed
+repair's result well above its margin, so the margin was tried again, from HA's tree-stage database with the
+flow of commit 1fdf288 and only ``routed_hold_margin`` changed. Hold buffers are counted by
+``scripts/hold_classes.py`` on the final netlist (fill and final route run on each), hold is the flow's worst at
+FF in func on the change stage's extraction.
+
+======  ==========  ============  ============  ==========  ==========  =====  ============
+trial   margin      hold at FF    setup at SS   functional  input port  scan   hold buffers
+======  ==========  ============  ============  ==========  ==========  =====  ============
+HA      8 ps        +9.6 ps       +70.0 ps      2,304       1,068       242    3,619
+M1      6.5 ps      +8.9 ps       +70.8 ps      --          --          --     3,349
+M2      5 ps        +8.9 ps       +70.8 ps      --          --          --     3,088
+M4      4 ps        +8.2 ps       +70.0 ps      --          --          --     2,924
+M35     3.5 ps      +7.5 ps       +70.0 ps      1,773       953         121    2,851
+M3      3 ps        +7.1 ps       +70.0 ps      1,686       948         112    2,750
+======  ==========  ============  ============  ==========  ==========  =====  ============
+
+The counts of M1, M2 and M4 are those of the change stage's DEF; the classes of M35 and M3 come from their final
+netlists (scan: chain links and chain heads; four others each: two on the scan enable, one shared by shift and
+function, one at an SRAM input). The margins of 3 and 3.5 ps meet
+the target of 2,900 in the flow, with 7.1 and 7.5 ps of hold at FF by the flow's timing, where sign-off read
+0.6 ps (run s7) to 1.6 ps (run s6) less.
