@@ -12,11 +12,11 @@ fru,die_area_um2,75870.7
 fru,die_aspect,1.49988
 fru,excepted_endpoints,6677
 fru,exceptions,19
-fru,hold_slack_ns,0.008994
+fru,hold_slack_ns,0.009002
 fru,max_delays_ns,33.333
 fru,period_ns,1.111
-fru,power_mw,99.5153
-fru,setup_slack_ns,0.076352
+fru,power_mw,99.1437
+fru,setup_slack_ns,0.073319
 fru,synth_cells,125670
 fru,timed_endpoints,362432
 fru,wire_length_um,1.78834e+06
