@@ -26,3 +26,5 @@ k2,cts,frozen RTL; run s6 stitched database; tree trials t0 to t10 (tree stage) 
 s7,signoff,make signoff on a clean clone of commit b6b5f1b (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6); release 1.1 clock tree,,26003,55.36,76.4,0.0,76.4,76.4,3359.9,9.0,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A; IR 2.126% VDD and 1.60% VSS; power 99.52 mW (release-1.1 target 99.27: missed); 3619 hold buffers (target 2900: missed); own checks all pass: scan shift; BIST 3349 cycles; reset; SLVT 4.84%; outline; clock (clk spread 55.2 ps at SS and 30.7 ps at FF); hand-off 40 of 40
 p3,eco,run s7 change-stage database; SLVT cells with over 150 ps of setup slack swapped to LVT (3986 cells; no rerouting); fill and GDS again (trial),,,,73.3,,73.3,73.3,,9.0,0,not run,signoff --only power and slack: SIGNOFF PARTIAL with both passing; power 99.14 mW (run s7: 99.52); not in the flow; trials p1 and p2 (the router recovery of spare slack) changed no cell
 k3,cts,frozen RTL; run s6 stitched database; flow of commit 1fdf288; builder options C1 C2 C3 G1 (tree stage) and trials D4f F1f F2f (through the change stage),,,,76.4,0.0,,,,10.4,0,not run,hold buffers against HA (3619): D4f latest gated groups brought forward 3779; F1f builder without data-path timing 3875 (setup +36.6; SRAM lead 103.8 ps fails); F2f with a 25 ps skew limit 5540; none taken into the flow; figures of D4f on the change stage extraction (runs/k2_clock_tree.rst)
+s8,signoff,make signoff on a clean clone of commit 1657c97 (layout of 1fdf288; SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6); release 1.1 with threshold recovery,,26003,55.36,73.3,0.0,73.3,73.3,3356.9,9.0,0,0,SIGNOFF PASS: 28 checks pass; 6 N/A (lock passed alone in the checkout); IR 2.122% VDD; power 99.14 mW (target 99.27: met); 3619 hold buffers (target 2900: missed); own checks all pass; SLVT 2.19%
+rel3,release,signoff run --release -j 6 on the clone of run s8 at commit 2dd4232 (layout of 1fdf288),,26003,,73.3,0.0,73.3,73.3,3356.9,9.0,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A; release bars of release 1.1
