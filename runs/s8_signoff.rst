@@ -1,5 +1,5 @@
 Sign-off run s8 and release run rel3: release 1.1 with the threshold recovery
-============================================================================
+=============================================================================
 
 Run s8 is ``make signoff`` with ``SIGNOFF_ARGS=--record`` and ``SIGNOFF_JOBS=6`` on a clean clone of commit
 1657c97, whose layout is that of commit 1fdf288 (the commits between them change records only). It built the
