@@ -162,9 +162,10 @@ static IR drop limit of 3% per rail at 1.25 times the workload's power, because 
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.
 
-Run s7's sign-off (release 1.1) gives the block 99.52 mW on the workload at SS with the func clocks: 64.77 mW in
-the SRAMs (the power their models state), 8.09 mW in the clock network and 2.42 mW of leakage (release 1.0, run
-s6: 99.27, 7.48 and 2.38 mW). At that power its static drop is 2.13% (13.4 mV) on VDD and 1.60% (10.1 mV) on VSS,
+Run s8's sign-off (release 1.1, commit 1fdf288) gives the block 99.14 mW on the workload at SS with the func
+clocks: 8.09 mW in the clock network and 2.18 mW of leakage (run s7, before the threshold recovery: 99.52 mW,
+with 64.77 mW in the SRAMs, the power their models state, and 2.42 mW of leakage (release 1.0, run
+s6: 99.27, 7.48 and 2.38 mW). At run s7's power its static drop is 2.13% (13.4 mV) on VDD and 1.60% (10.1 mV) on VSS,
 fed at the bumps above as ideal sources, against the 2.4% that sign-off allows at the workload's power. A static
 drop grows in proportion to the current, so at 1.25 times the workload's power the block uses about 2.66% of the
 3% on VDD and 2.00% on VSS. Those two figures are scaled from

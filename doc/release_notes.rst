@@ -19,7 +19,15 @@ The *Leatherback-FRU specification* and the *Leatherback-FRU interface* describe
 Release 1.1
 ===========
 
-Release 1.1 is the layout of commit b6b5f1b. Its layout and every figure below come from run s7: ``make signoff``
+Release 1.1 is the layout of commit 1fdf288, signed off in run s8 (``make signoff`` with ``SIGNOFF_ARGS=--record``
+on a clean clone of commit 1657c97, whose layout is 1fdf288's: SIGNOFF PASS, every own script passing) and through
+the release bars in run rel3 (``signoff run signoff/fru.toml --release`` alone on the machine, commit 2dd4232,
+same layout: SIGNOFF PASS, 29 checks passing) (*Sign-off run s8 and release run rel3*). Commit 1fdf288 adds one
+step to the change stage of commit b6b5f1b: after the last repair, SLVT cells with over 150 ps of setup slack go
+back to LVT (3,986 swapped). Run s8 differs from run s7 in these figures: workload power 99.14 mW (target 99.27:
+met), setup at SS +73.3 ps, VDD drop 2.122%, SLVT share 2.19%; hold, spread, hold buffers and area are run s7's.
+
+The layout of commit b6b5f1b and every other figure below come from run s7: ``make signoff``
 with ``SIGNOFF_ARGS=--record`` on a clean clone of commit b6b5f1b, which built the RTL into a routed, filled and
 changed layout, its GDS and the hand-off views, and then ran the sign-off command on all four modes and the
 project's own checks. *Sign-off run s7* (``runs/s7_signoff.rst``) gives every check's verdict, and *Run k2*
@@ -30,7 +38,7 @@ frozen or rebuilt view, no lower level, and the record that the run wrote). The 
 through the TAP, the four-state reset, the SLVT share, the outline, the clock tree with the release-1.1 spread
 targets, and the hand-off package. ``tb/pending`` lists two open items, the hold-buffer count and the workload power (below).
 
-The release bars of 1.1 (``signoff run signoff/fru.toml --release``, alone on the machine) have not run yet.
+The release bars of 1.1 passed in run rel3 on the layout of commit 1fdf288.
 
 What changed
 ------------
@@ -100,11 +108,9 @@ Open items
   ``tb/pending`` with its cause. The balancing delays the leaves that arrived early, and every path into their
   registers must then be held longer; the trials that kept those leaves early needed about 2,300 buffers but
   spread 41 ps at FF, against the target of 35 (*Run k2*).
-- The power target of 99.27 mW is missed: 99.52 mW on the workload at SS. The 853 delay cells in the leaves and
-  the LVT clock gates raise the clock's share from 7.48 to 8.09 mW, more than the fewer hold buffers save. It
-  stands in ``tb/pending``. Swapping SLVT cells with spare setup slack to LVT met it on a trial of run s7's
-  layout (99.14 mW in sign-off's power check alone, trial P3), which is not in release 1.1.
-- The release bars of 1.1 have not run.
+- The power target of 99.27 mW is met in run s8 (99.14 mW); run s7, without the threshold recovery, read
+  99.52 mW, since the 853 delay cells in the leaves and the LVT clock gates raise the clock's share from 7.48 to
+  8.09 mW.
 - What release 1.0 left undone stands (section *Release 1.0*, *Open items*).
 
 Known weaknesses

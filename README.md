@@ -8,7 +8,7 @@ a March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Final layout by unit](doc/images/fru_final.png)
 
-The picture shows the final layout of run s7 (release 1.1, commit b6b5f1b) with each cell in the colour of its
+The picture shows the final layout of run s7 (commit b6b5f1b; release 1.1's layout of commit 1fdf288 differs only in cell thresholds) with each cell in the colour of its
 unit. Flits enter at the ingress pins on the west edge, pass the fan-out and hash and the crossbar to the bank
 logic under the eight bank SRAMs (B0 to B7) along the north edge, and leave through the drain and packer, the two
 staging SRAMs (S0, S1) in the south-east and the egress registers at the east edge. The register port, TAP and
@@ -16,7 +16,7 @@ scan pins lie on the south edge. `make final-picture` draws it with `scripts/uni
 
 ## Status
 
-This README describes release 1.1, the layout of commit b6b5f1b. Release 1.1 keeps the RTL, the outline, the pins
+This README describes release 1.1, the layout of commit 1fdf288, signed off in run s8 and through the release bars in run rel3 (`runs/s8_signoff.rst`). Run s8 is run s7's flow with one added step: after the last repair, SLVT cells with over 150 ps of setup slack go back to LVT, which brings the workload power to 99.14 mW. The paragraphs below describe run s7 on commit b6b5f1b; where run s8 differs, the table says so. Release 1.1 keeps the RTL, the outline, the pins
 and the pin order of release 1.0 and rebuilds the `clk` tree and the hold repair, so that a chip top timing the
 block flat keeps hold margin (specification, section *Release 1.1 targets*; `runs/k2_clock_tree.rst`).
 
@@ -28,10 +28,10 @@ DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutan
 faults, and five have nothing to judge (no antenna rules in the kit, no frozen or rebuilt view, no lower level, and
 the record that the run wrote). Every project check passes as well: scan shift through all 16 chains, BIST through
 the TAP, the four-state reset, the SLVT share, the outline, the clock tree (with the release-1.1 spread targets)
-and the hand-off package. `tb/pending` lists the two release-1.1 targets that the layout misses, the hold-buffer
-count and the workload power, with their figures and causes. `runs/s7_signoff.rst` gives each check's verdict, and
+and the hand-off package. After run s8, `tb/pending` lists one release-1.1 target that the layout misses, the hold-buffer
+count, with its figures and cause. `runs/s7_signoff.rst` gives each check's verdict, and
 `runs/signoff.csv` holds the figures that the run recorded. The release bars of 1.1 (`signoff run signoff/fru.toml
---release`) have not run yet; they need the machine alone for about two hours after the record is committed.
+--release`) ran alone in run rel3 on the layout of commit 1fdf288: SIGNOFF PASS, 29 checks passing.
 
 Release 1.0 is the layout of commit 7023e30, signed off in run s6 and through the release bars in run rel2; its
 figures stand in the release notes (`doc/release_notes.rst`, section *Release 1.0*).
@@ -39,22 +39,22 @@ figures stand in the release notes (`doc/release_notes.rst`, section *Release 1.
 The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed at 337.338 by 224.910 µm (core
 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock tree.
 
-| target | specification | release 1.0 (run s6) | release 1.1 (run s7) |
+| target | specification | release 1.0 (run s6) | run s7 (commit b6b5f1b); release 1.1 is run s8 where noted |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns in every mode; 1.1: +54 ps or more in func, capture and bist | +63.3 ps | +76.4 ps in func, capture and bist; +3,359.9 ps in shift (10 ns) |
+| Core clock, setup at SS | 1.111 ns in every mode; 1.1: +54 ps or more in func, capture and bist | +63.3 ps | run s8: +73.3 ps in func, capture and bist; +3,356.9 ps in shift (10 ns) (run s7: +76.4) |
 | Hold at FF | no violation in any mode; 1.1: +6.0 ps or more | +3.3 ps | +9.0 ps in every mode |
 | `clk` spread at the registers | 10% of the period (111.1 ps); 1.1: 60 ps at SS, 35 ps at FF | 109.2 ps at SS, 50.8 ps at FF | 55.2 ps at SS, 30.7 ps at FF |
-| Hold buffers in the final layout | 1.1: 2,900 or fewer | 5,810 | **3,619, target missed** (`tb/pending`) |
+| Hold buffers in the final layout | 1.1: 2,900 or fewer | 5,810 | **3,619, target missed** (`tb/pending`); run s8 changes no hold buffer |
 | Sustained throughput | 3.4 updates per cycle or more | 3.672 | 3.672 (drain 1,405 cycles beside it), testbench run `workload` on the frozen RTL |
 | Latency, ingress port to bank write | 10 cycles at most | 7 | 7, testbench run `latency` |
 | BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 | 3,349 on the final netlist, all ten FAIL bits clear (`make sim-bist`) |
 | Scan | 16 chains within 2%, lockup latches between trees | 2,427 or 2,428 flops, one lockup latch | the same chains; shift passes through every chain of the final netlist (`make sim-scan`) |
 | Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,670 synthesized; 151,471 logic cells | 125,670 synthesized; 150,272 logic cells in the final layout |
-| SLVT share | 25% of cells at most | 4.76% | 4.84% (`scripts/slvt_share.py` on the final DEF) |
+| SLVT share | 25% of cells at most | 4.76% | run s8: 2.19% (run s7: 4.84%) (`scripts/slvt_share.py` on the final DEF) |
 | Outline | 1.5:1, 54% utilization | 1.4999:1, 53.96% before the tree | the same outline; 55.36% final (`make outline-check`) |
 | Standard-cell area | 1.1: no more than 1.0's | 26,160.6 µm² | 26,003.4 µm² (sign-off) |
-| Power | workload power at SS; 1.1: 99.27 mW or less | 99.27 mW | **99.52 mW, target missed** (`tb/pending`): SRAMs 64.77, clock 8.09, leakage 2.42 mW |
-| Static IR drop | 2.4% at workload power (3% at 1.25 times); 1.1: VDD at 2.13% or less | 2.13% VDD, 1.60% VSS | 2.126% (13.39 mV) on VDD, 1.60% on VSS |
+| Power | workload power at SS; 1.1: 99.27 mW or less | 99.27 mW | run s8: 99.14 mW, target met (leakage 2.18, clock 8.09 mW); run s7: 99.52 mW |
+| Static IR drop | 2.4% at workload power (3% at 1.25 times); 1.1: VDD at 2.13% or less | 2.13% VDD, 1.60% VSS | run s8: 2.122% (13.37 mV) on VDD, 1.60% on VSS |
 | SRAM clock lead | 20 to 100 ps ahead of the driving registers at SS and FF | 27.0 to 86.4 ps at SS, 28.1 to 44.5 ps at FF | 34.6 to 92.0 ps at SS, 26.8 to 48.7 ps at FF (`make clock-check`) |
 | Timing exceptions | 1.1: none beyond 1.0's | 19 | the same 19 |
 | Routing | signals on M1 to M7 | no overflow, no router violation | no overflow, no router violation |
@@ -101,16 +101,13 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 - Open in `tb/pending`: the hold-buffer target of release 1.1 is missed, 3,619 against 2,900 (1.0: 5,810). The
   balancing delays the leaves that arrived early, and every path into their registers must then be held longer;
   trials that kept those leaves early needed about 2,300 buffers but spread 41 ps at FF against 35. Three
-  attempts (hold on the routed layout alone, the RVT delay cells, a setup margin of 0) are recorded in
+  attempts (hold on the routed layout alone, the RVT delay cells, a setup margin of 0) and three more after run s7
+  (latest gated groups forward, trees without data-path timing) are recorded in
   `runs/k2_clock_tree.rst`.
-- Open in `tb/pending`: the workload power of release 1.1 is 99.52 mW against the target of 99.27 mW (1.0's).
-  The 853 delay cells in the leaves and the LVT clock gates raise the clock's share from 7.48 to 8.09 mW, more
-  than the 2,191 fewer hold buffers save. The router's recovery of spare slack changed no cell (trials P1, P2).
-  Swapping the 3,986 SLVT cells with over 150 ps of setup slack to LVT on run s7's layout (trial P3) gave
-  99.14 mW, setup +73.3 ps and hold +9.0 ps in sign-off's power and slack checks alone; it is not in the flow yet
-  and has not been fully signed off (`runs/s7_signoff.rst`).
-- The release bars of release 1.1 have not run. They take the machine alone for about two hours, after the
-  record of run s7 is committed.
+- The workload power target of release 1.1 is met in run s8 (99.14 mW against 99.27) by the threshold recovery
+  step; run s7 without it read 99.52 mW (`runs/s7_signoff.rst`, `runs/s8_signoff.rst`).
+- Next attempt at the hold-buffer target: routed hold margins of 3 and 3.5 ps give 2,750 and 2,851 buffers with
+  +7.1 and +7.5 ps hold at FF in the flow (`runs/k2_clock_tree.rst`); no sign-off run has measured them.
 - The design holds 125,670 synthesized cells against the requirement's estimate of about 50,000, below the
   sign-off ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the
   38,900 registers (`runs/c1_cell_count.rst`).
