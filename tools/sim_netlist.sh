@@ -5,8 +5,11 @@ set -u
 usage() {
   cat <<'EOF'
 usage: tools/sim_netlist.sh TEST [options] [+plusarg ...]
-  TEST                  scan_shift, bist_tap, reset_x, or all for the three in turn
+  TEST                  scan_shift, bist_tap, reset_x, or all for the three in turn; with --benches,
+                        any TEST whose TEST_tb.sv stands in that folder
   --netlist FILE        netlist (build/fru/final/fru.v)
+  --benches DIR         folder of the testbench, searched for includes before tests/netlist
+                        (tests/netlist)
   --chains FILE         scan chain list for scan_shift (chains.tsv beside the netlist, else the one
                         written at stitching)
   --chain-fault F:N     scan_shift on a corrupted copy of the chain list: F is short (chain N loses its
@@ -50,6 +53,7 @@ fi
 
 netlist=$root/build/fru/final/fru.v
 chains=""
+benches=tests/netlist
 chain_fault=""
 hold_register=""
 plusargs=()
@@ -57,16 +61,14 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --chains) chains=$(realpath -m "$2"); shift 2 ;;
+    --benches) benches=$(realpath -m --relative-to="$root" "$2"); shift 2 ;;
     --chain-fault) chain_fault=$2; shift 2 ;;
     --hold-register) hold_register=$2; shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
     *) usage; exit 2 ;;
   esac
 done
-case "$test" in
-  scan_shift|bist_tap|reset_x) ;;
-  *) echo "no test named $test"; usage; exit 2 ;;
-esac
+[ -f "$root/$benches/${test}_tb.sv" ] || { echo "no test named $test in $benches"; usage; exit 2; }
 
 # The layout writes the chain list at stitching, and later stages keep the chains
 if [ -z "$chains" ]; then
@@ -76,8 +78,9 @@ fi
 
 # Own folder for each run, apart for runs with a fault
 run=$test
+[ "$benches" = tests/netlist ] || run=$(basename "$benches")_$test
 if [ -n "$chain_fault$hold_register" ] || [ ${#plusargs[@]} -gt 0 ]; then
-  run=${test}_fault
+  run=${run}_fault
 fi
 build=$root/build/netsim/$run
 rm -rf "$build"
@@ -110,7 +113,7 @@ python3 scripts/netlist_cells.py "$netlist" --own "${own[@]}" --kit "$kit"/asap7
   --out "$build/twins.v" || fail "cell models incomplete"
 
 # Chain list as testbench tables
-if [ "$test" = scan_shift ]; then
+if [ "$test" = scan_shift ] || [ "$test" = mode_change ]; then
   echo "chains $chains"
   fault=()
   [ -n "$chain_fault" ] && fault=(--fault "$chain_fault")
@@ -123,7 +126,7 @@ fi
 
 # Sources; the kit's files are libraries, so that the project's own models win over theirs
 {
-  echo "tests/netlist/${test}_tb.sv"
+  echo "$benches/${test}_tb.sv"
   printf '%s\n' "${own[@]}"
   echo "$build/twins.v"
   echo "$netlist"
@@ -135,7 +138,7 @@ fi
 # Compile and run in four states without timing
 start=$(date +%s.%N)
 timeout 900 poppy sim -f "$build/files.f" --top "${test}_tb" --threads "$threads" -nospecify \
-  -I tests/netlist -I "$build" "${plusargs[@]}" 2>&1 | tee "$log"
+  -I "$benches" -I tests/netlist -I "$build" "${plusargs[@]}" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
