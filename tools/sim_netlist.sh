@@ -61,7 +61,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --chains) chains=$(realpath -m "$2"); shift 2 ;;
-    --benches) benches=$(realpath -m --relative-to="$root" "$2"); shift 2 ;;
+    --benches) benches=$(realpath -ms --relative-to="$root" "$2"); shift 2 ;;
     --chain-fault) chain_fault=$2; shift 2 ;;
     --hold-register) hold_register=$2; shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
