@@ -10,8 +10,25 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl
 MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
+# Release whose final layout the views, simulations, checks and sign-off read. Release 1.2 is an engineering
+# change on the routed database of release 1.1, which the flow below builds unchanged.
+RELEASE ?= 1.2
+ECO_BUILD := build/fru12
+ifeq ($(RELEASE),1.1)
+FINAL := $(BUILD)
+SIGNOFF_CONFIG := signoff/fru.toml
+SIGNOFF_OUT := build/signoff/full
+else ifeq ($(RELEASE),1.2)
+FINAL := $(ECO_BUILD)
+SIGNOFF_CONFIG := signoff/fru_eco.toml
+SIGNOFF_OUT := build/signoff/eco
+else
+$(error RELEASE is 1.1 or 1.2)
+endif
+
 .PHONY: all synth floorplan scan pdn place timing picture stitch cts route eco eco-timing finish gds final-picture sim-scan sim-bist sim-reset \
-  outline-check bumps views views-check handoff handoff-check clock-check signoff ci-flow equiv layout-check ci clean
+  outline-check bumps views views-check handoff handoff-check clock-check signoff ci-flow equiv layout-check ci clean \
+  scan-out-eco scan-out-eco-timing sim-reset-scan-out sim-mode-change hold-count
 .DELETE_ON_ERROR:
 
 all: timing
@@ -92,17 +109,33 @@ $(BUILD)/final/fru.odb: $(BUILD)/eco/fru.odb $(foreach mode,$(MODES),$(BUILD)/ec
 	mkdir -p $(@D)
 	$(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 
+# Release 1.2: each scan output gated by scan_mode, as an engineering change on release 1.1's final database
+scan-out-eco: $(ECO_BUILD)/final/fru.odb
+$(ECO_BUILD)/final/fru.odb $(ECO_BUILD)/final/fru.def $(ECO_BUILD)/final/fru.v $(ECO_BUILD)/final/fru.spef \
+  $(ECO_BUILD)/final/chains.tsv &: $(BUILD)/final/fru.odb eco/scan_out_gate.tcl $(FLOW_COMMON) constraints/flow.sdc
+	mkdir -p $(ECO_BUILD)/final
+	ECO_DIR=$(ECO_BUILD) $(LAYOUT) eco/scan_out_gate.tcl > $(ECO_BUILD)/final/eco.log 2>&1 || \
+	  (tail -20 $(ECO_BUILD)/final/eco.log; exit 1)
+	grep -h '^eco12: .*\(slack\|violations\|removed\|added\|moved\|rerouted\)' $(ECO_BUILD)/final/eco.log | grep -v ': \(removed\|added\|rerouted\) [^0-9]'
+
+# Every mode timed on the change's parasitics at the slow and the fast corner
+scan-out-eco-timing: $(foreach mode,$(MODES),$(ECO_BUILD)/final/timing/$(mode).summary)
+$(ECO_BUILD)/final/timing/%.summary: $(ECO_BUILD)/final/fru.odb flow/timing.tcl flow/parasitics.tcl $(SDC)
+	mkdir -p $(@D)
+	BUILD_DIR=$(ECO_BUILD) MODE=$* STAGE=final $(LAYOUT) flow/timing.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	grep -h '^timing' $(@D)/$*.log
+
 # GDS from the final layout and the platform's cell layouts
-gds: $(BUILD)/final/fru.gds
-$(BUILD)/final/fru.gds: $(BUILD)/final/fru.odb scripts/gds_merge.py
-	python3 scripts/gds_merge.py --def $(BUILD)/final/fru.def --out $@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+gds: $(FINAL)/final/fru.gds
+%/final/fru.gds: %/final/fru.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $*/final/fru.def --out $@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	tail -2 $(@D)/gds.log
 
 # Picture of the final layout
 # The cells are coloured by the unit they belong to, so that the data flow can be followed across the floorplan.
-final-picture: $(BUILD)/final/fru.png
-$(BUILD)/final/fru.png: $(BUILD)/final/fru.odb scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $(BUILD)/final/fru.def --netlist $(BUILD)/final/fru.v --width 1000 \
+final-picture: $(FINAL)/final/fru.png
+$(FINAL)/final/fru.png: $(FINAL)/final/fru.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(FINAL)/final/fru.def --netlist $(FINAL)/final/fru.v --width 1000 \
 	  --lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
 	  --out $@ > $(@D)/picture.log 2>&1 || (tail -5 $(@D)/picture.log; exit 1)
@@ -112,28 +145,45 @@ $(BUILD)/final/fru.png: $(BUILD)/final/fru.odb scripts/unit_picture.py
 # These and the checks below read what make signoff has built and rebuild nothing, so that sign-off's
 # fault runs can call them on a copy.
 sim-scan:
-	tools/sim_netlist.sh scan_shift --netlist $(BUILD)/final/fru.v --chains $(BUILD)/final/chains.tsv
+	tools/sim_netlist.sh scan_shift --netlist $(FINAL)/final/fru.v --chains $(FINAL)/final/chains.tsv
 sim-bist:
-	tools/sim_netlist.sh bist_tap --netlist $(BUILD)/final/fru.v
+	tools/sim_netlist.sh bist_tap --netlist $(FINAL)/final/fru.v
 sim-reset:
-	tools/sim_netlist.sh reset_x --netlist $(BUILD)/final/fru.v
+	tools/sim_netlist.sh reset_x --netlist $(FINAL)/final/fru.v
+
+# Release 1.2's own netlist simulations: the reset simulation with scan_out checked, patched onto a copy of
+# the locked bench, and the change from scan to functional mode
+SCAN_OUT_BENCHES := build/netsim/scan_out_benches
+sim-reset-scan-out:
+	rm -rf $(SCAN_OUT_BENCHES) && mkdir -p $(SCAN_OUT_BENCHES)
+	cp tests/netlist/reset_x_tb.sv $(SCAN_OUT_BENCHES)/
+	patch -s -d $(SCAN_OUT_BENCHES) -p0 < eco/tests/reset_x_scan_out.patch
+	tools/sim_netlist.sh reset_x --benches $(SCAN_OUT_BENCHES) --netlist $(FINAL)/final/fru.v
+sim-mode-change:
+	tools/sim_netlist.sh mode_change --benches eco/tests --netlist $(FINAL)/final/fru.v --chains $(FINAL)/final/chains.tsv
+
+# Hold buffers of the final netlist by class
+hold-count:
+	python3 scripts/hold_classes.py $(FINAL)/final/fru.v $(FINAL)/final/chains.tsv --lef \
+	  $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 # Hand-off views: SPEF, SDC of each mode, LEF abstract, netlist, pin order, Liberty at each corner
-VIEWS := $(BUILD)/views
+# The views of the release's final layout, each layout session reading that build
+VIEWS := $(FINAL)/views
 CORNERS := SS TT FF
-$(VIEWS)/fru.spef: $(BUILD)/final/fru.odb flow/extract.tcl $(FLOW_COMMON)
+$(VIEWS)/fru.spef: $(FINAL)/final/fru.odb flow/extract.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
-	$(LAYOUT) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+	BUILD_DIR=$(FINAL) $(LAYOUT) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
 $(VIEWS)/fru_%.sdc: $(VIEWS)/fru.spef flow/views.tcl $(SDC)
-	VIEW=sdc MODE=$* $(LAYOUT) flow/views.tcl > $(@D)/sdc_$*.log 2>&1 || (tail -20 $(@D)/sdc_$*.log; exit 1)
+	BUILD_DIR=$(FINAL) VIEW=sdc MODE=$* $(LAYOUT) flow/views.tcl > $(@D)/sdc_$*.log 2>&1 || (tail -20 $(@D)/sdc_$*.log; exit 1)
 	grep -h '^views:' $(@D)/sdc_$*.log
 $(VIEWS)/fru.lef $(VIEWS)/fru.v $(VIEWS)/fru.pins &: $(VIEWS)/fru.spef flow/views.tcl flow/config.tcl
-	VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
+	BUILD_DIR=$(FINAL) VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
 	grep -h '^views:' $(VIEWS)/abstract.log
 $(VIEWS)/fru_%.lib: $(VIEWS)/fru_func.sdc flow/views.tcl flow/clock_report.tcl
-	VIEW=liberty CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/liberty_$*.log 2>&1 || (tail -20 $(@D)/liberty_$*.log; exit 1)
+	BUILD_DIR=$(FINAL) VIEW=liberty CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/liberty_$*.log 2>&1 || (tail -20 $(@D)/liberty_$*.log; exit 1)
 	grep -h '^views:\|^clock_report:' $(@D)/liberty_$*.log
-CHECK_VIEWS = VIEW=check $(LAYOUT) flow/views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; grep -h '^views:' $(VIEWS)/check.log; exit $$status
+CHECK_VIEWS = BUILD_DIR=$(FINAL) VIEW=check $(LAYOUT) flow/views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; grep -h '^views:' $(VIEWS)/check.log; exit $$status
 views: $(VIEWS)/fru.lef $(foreach corner,$(CORNERS),$(VIEWS)/fru_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/fru_$(mode).sdc)
 	$(CHECK_VIEWS)
 views-check:
@@ -141,11 +191,11 @@ views-check:
 
 # Hand-off package: every view, the scan chains, a manifest, and a check of the ports across views
 # handoff-check assembles from what is built and rebuilds nothing, so that sign-off's fault runs can call it on a copy.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_INPUTS := $(BUILD)/final/fru.gds $(VIEWS)/fru.lef $(VIEWS)/fru.v $(VIEWS)/fru.pins $(VIEWS)/fru.spef \
+HANDOFF := $(FINAL)/handoff
+HANDOFF_INPUTS := $(FINAL)/final/fru.gds $(VIEWS)/fru.lef $(VIEWS)/fru.v $(VIEWS)/fru.pins $(VIEWS)/fru.spef \
   $(foreach corner,$(CORNERS),$(VIEWS)/fru_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/fru_$(mode).sdc)
 define make_handoff
-	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF)
+	python3 scripts/handoff.py --build $(FINAL) --out $(HANDOFF)
 	python3 scripts/check_handoff.py $(HANDOFF)
 endef
 handoff: $(HANDOFF_INPUTS)
@@ -155,7 +205,7 @@ handoff-check:
 
 # Clock insertion, skew and SRAM clock lead at SS and FF
 clock-check:
-	python3 scripts/clock_report.py $(BUILD)/final/clock_SS.txt $(BUILD)/final/clock_FF.txt
+	python3 scripts/clock_report.py $(FINAL)/final/clock_SS.txt $(FINAL)/final/clock_FF.txt
 
 # Sign-off supply sources from the bump array over the power grid (committed; the outline is fixed)
 bumps: $(BUILD)/pdn/fru.odb
@@ -164,11 +214,12 @@ bumps: $(BUILD)/pdn/fru.odb
 # Utilization against the fixed outline, before the tree and at the end
 outline-check:
 	python3 scripts/check_outline.py --def $(BUILD)/place/fru.def --stage place
-	python3 scripts/check_outline.py --def $(BUILD)/final/fru.def --stage final
+	python3 scripts/check_outline.py --def $(FINAL)/final/fru.def --stage final
 
-# Full sign-off run on the final layout, with the project's own checks
-signoff: $(BUILD)/final/fru.gds views
-	bash scripts/signoff.sh
+# Full sign-off run on the release's final layout, with the project's own checks
+# RELEASE=1.1 signs off the routed database of release 1.1 with its own configuration.
+signoff: $(FINAL)/final/fru.gds views
+	BUILD_DIR=$(FINAL) RELEASE=$(RELEASE) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff.sh
 
 # Placed timing in every mode
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing/$(mode).summary)

@@ -16,6 +16,7 @@ FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^DLLx1_")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
+AND_GATE = re.compile(r"^AND2x")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)")
 
@@ -71,7 +72,8 @@ def read_chain_list(path):
 
 
 def follow(start, cells, nets, stop):
-    """Scan inputs, lockup latches and the stop port reached from a net over buffers and inverters"""
+    """Scan inputs, lockup latches and the stop port reached from a net over buffers, inverters and gates that
+    scan_mode opens"""
     found = []
     queue = [(start, 0)]
     seen = set()
@@ -88,6 +90,10 @@ def follow(start, cells, nets, stop):
                 found.append((instance, inversions))
             elif pin == "A" and "Y" in pins and (BUFFER.match(cell) or INVERTER.match(cell)):
                 queue.append((pins["Y"], inversions + bool(INVERTER.match(cell))))
+            # Follow an AND gate whose other input is scan_mode, which is 1 in shift
+            elif pin in ("A", "B") and "Y" in pins and AND_GATE.match(cell) and \
+                    pins.get("B" if pin == "A" else "A") == "scan_mode":
+                queue.append((pins["Y"], inversions))
     return found
 
 
