@@ -165,7 +165,8 @@ sim-mode-change:
 # Hold buffers of the final netlist by class
 hold-count:
 	python3 scripts/hold_classes.py $(FINAL)/final/fru.v $(FINAL)/final/chains.tsv --lef \
-	  $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+	  $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # Hand-off views: SPEF, SDC of each mode, LEF abstract, netlist, pin order, Liberty at each corner
 # The views of the release's final layout, each layout session reading that build

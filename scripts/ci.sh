@@ -77,6 +77,10 @@ judge signoff_early
 run_step slvt 5 python3 scripts/slvt_share.py "$PLACED_DEF"
 judge slvt
 
+# Sign-off configurations of both releases readable
+run_step configs 5 bash -c "signoff validate signoff/fru.toml && signoff validate signoff/fru_eco.toml"
+judge configs
+
 wait "$rtl_job"
 judge signoff_rtl
 
