@@ -44,8 +44,9 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
-# Find each scan output's net and trace it back to the last element of its chain
-# Port buffers and inverters between the element and the pin stay as they are.
+# Find each scan output's port buffer and trace it back to the last element of its chain
+# The gate goes in at the port buffer's input, so that a buffer still drives every output port. Buffers and
+# inverters between the element and the gate stay as they are.
 set outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -55,6 +56,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [$bterm getNet]
   set trace $net
   set last ""
+  set port_buffer ""
   while {$last eq ""} {
     set driver ""
     foreach iterm [$trace getITerms] {
@@ -66,6 +68,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
       error "eco12: net [$trace getName] of scan_out\[$chain\] has no driver"
     }
     set master [$driver getMaster]
+    if {$port_buffer eq ""} {
+      if {![regexp {^BUF} [$master getName]]} {
+        error "eco12: scan_out\[$chain\] is driven by [$driver getName] ([$master getName]), not by a port buffer"
+      }
+      set port_buffer $driver
+    }
     if {[$master isSequential]} {
       set last [$driver getName]
     } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
@@ -80,16 +88,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [$pin_box yMin]
-  puts "eco12: scan_out\[$chain\] pin at ([um $pin_x], [um $pin_y]) um, net [$net getName], chain end $last"
-  lappend outputs [list $chain $bterm $net $pin_x $pin_y]
-}
-
-# Check that every pin is on the south edge
-set die [$block getDieArea]
-foreach output $outputs {
-  if {[lindex $output 4] > [$die yMin] + 2 * $dbu} {
-    error "eco12: scan_out\[[lindex $output 0]\] is not on the south edge"
+  if {$pin_y > [[$block getDieArea] yMin] + 2 * $dbu} {
+    error "eco12: scan_out\[$chain\] is not on the south edge"
   }
+  set buffer_box [$port_buffer getBBox]
+  set anchor_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
+  set anchor_y [$buffer_box yMin]
+  set buffer_input [$port_buffer findITerm A]
+  puts "eco12: scan_out\[$chain\] pin at ([um $pin_x], [um $pin_y]) um, port buffer [$port_buffer getName]\
+    ([[$port_buffer getMaster] getName]) at ([um $anchor_x], [um $anchor_y]) um, chain end $last"
+  lappend outputs [list $chain $buffer_input [$buffer_input getNet] $anchor_x $anchor_y]
 }
 set mode_bterm [$block findBTerm scan_mode]
 set mode_net [$mode_bterm getNet]
@@ -118,12 +126,12 @@ proc is_fill {inst} {
   return [expr {[lsearch -exact $::filler_cells [[$inst getMaster] getName]] >= 0}]
 }
 
-# Choose a run of fill cells for each gate, nearest to its pin
+# Choose a run of fill cells for each gate, nearest to its port buffer
 # A run exactly one gate wide leaves no gap to fill again, so it wins over a wider run up to 1 um nearer.
 set used {}
 set placements {}
 foreach output $outputs {
-  lassign $output chain bterm net pin_x pin_y
+  lassign $output chain buffer_input net anchor_x anchor_y
   set best ""
   set best_cost inf
   dict for {row_y cells} $row_cells {
@@ -131,7 +139,7 @@ foreach output $outputs {
     set count [llength $cells]
     for {set first 0} {$first < $count} {incr first} {
       lassign [lindex $cells $first] start end inst
-      if {![is_fill $inst] || [dict exists $used $inst] || abs($start - $pin_x) > $search_reach} {
+      if {![is_fill $inst] || [dict exists $used $inst] || abs($start - $anchor_x) > $search_reach} {
         continue
       }
       set covered [list $inst]
@@ -152,7 +160,7 @@ foreach output $outputs {
         continue
       }
       set spare [expr {$end - $start - $gate_width}]
-      set cost [expr {abs($start + $gate_width / 2 - $pin_x) + ($row_y - $pin_y) + ($spare > 0 ? $dbu : 0)}]
+      set cost [expr {abs($start + $gate_width / 2 - $anchor_x) + abs($row_y - $anchor_y) + ($spare > 0 ? $dbu : 0)}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list $start $row_y $covered $spare]
@@ -181,12 +189,12 @@ foreach entry $removed {
   puts "eco12: removed $entry"
 }
 
-# Insert one gate per output between its net and its pin
-# The old net keeps its driver and loads and takes a new name; the port's net keeps the port's name.
+# Insert one gate per output ahead of its port buffer
+# The buffer's old input net keeps its driver and other loads, and a new net joins the gate to the buffer.
 set gates {}
 set changed_nets [list $mode_net]
 foreach placement $placements {
-  lassign $placement chain bterm net pin_x pin_y start row_y covered spare
+  lassign $placement chain buffer_input net anchor_x anchor_y start row_y covered spare
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   set row_orient R0
   foreach row [$block getRows] {
@@ -197,18 +205,16 @@ foreach placement $placements {
   $gate setOrient $row_orient
   $gate setLocation $start $row_y
   $gate setPlacementStatus PLACED
-  set port_name [$net getName]
-  $net rename "scan_chain_end_$chain"
-  $bterm disconnect
-  set port_net [odb::dbNet_create $block $port_name]
-  $bterm connect $port_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $mode_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
   lappend gates $gate
-  lappend changed_nets $net $port_net
-  puts [format "eco12: scan_out\[%d\] gate at (%s, %s) um, %s um from its pin, %d fill sites left" $chain \
-    [um $start] [um $row_y] [um [expr {abs($start + $gate_width / 2 - $pin_x)}]] \
+  lappend changed_nets $net $gated_net
+  puts [format "eco12: scan_out\[%d\] gate at (%s, %s) um, %s um from its port buffer, %d fill sites left" \
+    $chain [um $start] [um $row_y] [um [expr {abs($start + $gate_width / 2 - $anchor_x) + abs($row_y - $anchor_y)}]] \
     [expr {$spare / round(0.054 * $dbu)}]]
 }
 global_connect
