@@ -25,7 +25,8 @@ side against it. The block was timed with every input driven by a BUFx4_ASAP7_75
 10 fF.
 
 Balance the chip's trees to the block's insertion delays below, which run s7 (release 1.1) measured from each
-clock pin to the block's registers on the final layout (late arrivals of the rising edge, with the 5% derate,
+clock pin to the block's registers on the final layout, and which the clock check of run s10 (release 1.2, whose
+change leaves the trees as they are) gave again (late arrivals of the rising edge, with the 5% derate,
 and the clock pins driven ideally as in the timing models). The ``s_axi_aclk`` root inside the block is delayed
 so that its registers see the clock near the mean arrival of the ``clk`` registers, 16.5 ps later at SS and 4.2 ps
 earlier at FF, so deliver both clocks to their pins with the same latency.
@@ -122,6 +123,10 @@ While ``scan_mode`` is high the block is isolated and each domain reset follows 
 ``s_axi_aresetn`` high in shift and capture unless a pattern resets the block. ``scan_en`` also drives the test
 enable of every clock gate.
 
+Each ``scan_out[k]`` is 0 while ``scan_mode`` is 0 (from release 1.2), so the chip can leave the 16 outputs
+connected in functional mode without their toggling. Releases 1.0 and 1.1 drove them from the chain ends in every
+mode, and they were unknown after power-up.
+
 The 16 chains are stitched in placement order and hold 2,427 or 2,428 flops each. One lockup latch sits in
 chain 0, where it passes from the ``clk`` tree to the 84 ``s_axi_aclk`` flops at its end. The kit's scan flop
 has only an inverted output, so data inverts at every flop. The hand-off package describes each chain: its
@@ -162,11 +167,10 @@ static IR drop limit of 3% per rail at 1.25 times the workload's power, because 
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.
 
-Run s8's sign-off (release 1.1, commit 1fdf288) gives the block 99.14 mW on the workload at SS with the func
-clocks: 8.09 mW in the clock network and 2.18 mW of leakage (run s7, before the threshold recovery: 99.52 mW,
-with 64.77 mW in the SRAMs, the power their models state, and 2.42 mW of leakage (release 1.0, run
-s6: 99.27, 7.48 and 2.38 mW). At run s7's power its static drop is 2.13% (13.4 mV) on VDD and 1.60% (10.1 mV) on VSS,
-fed at the bumps above as ideal sources, against the 2.4% that sign-off allows at the workload's power. A static
+Run s10's sign-off (release 1.2) gives the block 99.14 mW on the workload at SS with the func clocks, 64.77 mW of
+it in the SRAMs (the power their models state), 8.09 mW in the clock network and 2.18 mW of leakage (release 1.1,
+run s8: 99.14 mW; release 1.0, run s6: 99.27 mW). At that power its static drop is 2.12% (13.4 mV) on VDD and
+1.60% (10.1 mV) on VSS, fed at the bumps above as ideal sources, against the 2.4% that sign-off allows at the workload's power. A static
 drop grows in proportion to the current, so at 1.25 times the workload's power the block uses about 2.66% of the
 3% on VDD and 2.00% on VSS. Those two figures are scaled from
 the sign-off run, not computed in a run of their own. The SRAM part of the power, and so of the drop, rests on the
@@ -176,7 +180,8 @@ macros' stated figures, not on a layout.
 Hand-off views
 ==============
 
-``make handoff`` builds the package under ``build/fru/handoff`` from the final layout and checks it. Every
+``make handoff`` builds the package under ``build/fru12/handoff`` from the final layout of release 1.2 and checks it
+(``make handoff RELEASE=1.1`` builds release 1.1's under ``build/fru/handoff``). Every
 port must have the same direction and width in the netlist, the LEF, the three Liberty models, the pin order,
 the SPEF and the GDS labels, and each pin must lie on the same layer and at the same place in the LEF, the pin
 order and the GDS.
@@ -216,3 +221,10 @@ hold and minimum-period checks carry that derate on the paths inside the block. 
 clock insertion arcs carry none, so apply the chip's own derate to those arcs and not to the checks. The
 port budgets in the SDC carry a reference pin inside the block, the register whose clock arrives nearest the
 mean.
+
+From release 1.2 the Liberty models have no timing arc to ``scan_out``. They are written from the func
+constraints, which hold ``scan_mode`` at 0, so the models give ``scan_out`` as a constant 0, where release 1.1's
+gave clock-to-output arcs from the chain ends. The one new path in the netlist runs from ``scan_mode`` through the
+16 gates and the port buffers to ``scan_out``. It is static in every mode, since the constraints of every mode hold ``scan_mode``
+constant. Time ``scan_out`` in shift and capture with the netlist, the SPEF and ``fru_shift.sdc`` or
+``fru_capture.sdc``, as for every other path in those modes.

@@ -205,10 +205,11 @@ port is not timed against a clock in functional mode.
      - out
      - 16
      -
-     - Scan chain outputs.
+     - Scan chain outputs. 0 while ``scan_mode`` is 0.
 
 The scan chains are stitched after placement. In the RTL, ``scan_in`` is not connected and ``scan_out`` is
-tied low, so a simulation of the RTL shows ``scan_out`` at 0.
+tied low, so a simulation of the RTL shows ``scan_out`` at 0. In the final netlist, each ``scan_out[k]`` is the
+last element of chain k ANDed with ``scan_mode`` (from release 1.2), so it is 0 outside scan mode as well.
 
 
 Clocks and port timing

@@ -16,35 +16,99 @@ status and counters. It is one flat ASAP7 block of 337.338 by 224.910 µm, clock
 macros (eight bank SRAMs and two staging SRAMs), 16 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 The *Leatherback-FRU specification* and the *Leatherback-FRU interface* describe it in full.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's final layout with one engineering change, made on its routed database by
+``eco/scan_out_gate.tcl`` of commit 8f37603: each ``scan_out[k]`` now passes an AND gate with ``scan_mode`` ahead
+of its port buffer, beside its pin, so it is 0 outside scan mode, as the *Leatherback-FRU interface* gives it. The RTL,
+constraints and flow of release 1.1 are unchanged and rebuild 1.1's final DEF to its checksum. It was signed off in run s10 (``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean clone of
+commit 8f37603, which rebuilt release 1.1, applied the change and signed off ``signoff/fru_eco.toml``), as *Sign-off
+run s10* (``runs/s10_signoff.rst``) records: **SIGNOFF PASS**, with 29 checks passing, ``frozen`` and the 14 goals among them, and every own script passing, the two new simulations included. The release bars of 1.2 have not
+run yet.
+
+What changed
+------------
+
+- 16 AND2x2_ASAP7_75t_L gates, one ahead of each ``scan_out`` port buffer on the south edge, in place of 16 decap
+  cells.
+  No cell of 1.1 moved, and 33 nets were routed again (*Run g1*, ``runs/g1_scan_out_gates.rst``).
+- ``scan_out`` is 0 while ``scan_mode`` is 0 and follows its chain unchanged while ``scan_mode`` is 1. Releases 1.0
+  and 1.1 drove it from the chain end in every mode.
+- The Liberty models no longer have timing arcs to ``scan_out``, which they give as a constant 0, because they are
+  written from the func constraints with ``scan_mode`` at 0 (*Leatherback-FRU integration notes*, section
+  *Hand-off views*). Every other view keeps its ports and contents.
+- Two netlist simulations are new: the four-state reset with ``scan_out`` checked, and the change from scan to
+  functional mode with a checked functional step. Both fail on release 1.1's netlist.
+
+Measured results
+----------------
+
+==================================  ===============================  ======================  ======================
+target                              specification                    release 1.1 (run s8),   release 1.2 (run s10)
+                                                                     earlier
+==================================  ===============================  ======================  ======================
+``scan_out`` outside scan           0 while ``scan_mode`` is 0       chain ends, unknown     0 after reset and in
+                                                                     after reset             every cycle after scan
+cells added, moved, removed         1.2: 40 added at most, none      (none)                  16 gates, 0 moved,
+                                    moved, only fill removed                                 16 decaps removed
+setup at SS, func to bist           1.2: +71.3 ps or more            +73.3 ps                +75.9 ps
+hold at FF, every mode              +6.0 ps or more                  +9.0 ps                 +9.0 ps
+workload power at SS                1.2: no more than 1.1's          99.1437 mW              99.1413 mW
+VDD drop                            1.2: 2.13% or less               2.122%                  2.12%
+timing exceptions                   1.2: none new                    19                      19
+``clk`` tree                        1.2: unchanged                   55.2, 30.7 ps spread    same spread; 3 SRAM
+                                                                                             leads 0.1 ps off
+hold buffers                        1.1: 2,900 or fewer              3,619 (missed)          3,619 (missed)
+logic cells in the layout           (figure)                         150,272                 150,288
+SLVT share                          25% at most                      2.19%                   2.19%
+==================================  ===============================  ======================  ======================
+
+The other figures of release 1.1 (throughput, latency, BIST cycles, area, SRAM leads) stand for 1.2 unchanged,
+since the change touches only the scan outputs. Every own script of 1.1 passed on 1.2's final netlist in run s10,
+with the two new simulations.
+
+Open items
+----------
+
+- The hold-buffer target of release 1.1 stays missed, as 1.1 left it: 3,619 against 2,900, counted on the final
+  netlists of both releases. Release 1.2 does not rebuild the base, so it has 1.1's hold buffers
+  (section *Release 1.1*, *Open items*).
+- The clock check's figures equal 1.1's in every insertion and spread figure, but three of the 20 SRAM lead
+  figures differ by 0.1 ps, so the release-1.2 target of equal figures is missed after one attempt
+  (``tb/pending``, *Sign-off run s10*).
+- The release bars of 1.2 have not run.
+- What releases 1.0 and 1.1 left undone stands.
+
+Known weaknesses
+----------------
+
+Those of release 1.1 stand, but for one that release 1.2 removes: ``scan_out`` is now gated outside scan. One is
+new: a chip top that times the block through its Liberty models sees no arc to ``scan_out``, and must time the
+test modes with the netlist, the SPEF and the SDC of shift or capture.
+
 Release 1.1
 ===========
 
-Release 1.1 is the layout of commit 1fdf288, signed off in run s8 (``make signoff`` with ``SIGNOFF_ARGS=--record``
-on a clean clone of commit 1657c97, whose layout is 1fdf288's: SIGNOFF PASS, every own script passing) and through
-the release bars in run rel3 (``signoff run signoff/fru.toml --release`` alone on the machine, commit 2dd4232,
-same layout: SIGNOFF PASS, 29 checks passing) (*Sign-off run s8 and release run rel3*). Commit 1fdf288 adds one
-step to the change stage of commit b6b5f1b: after the last repair, SLVT cells with over 150 ps of setup slack go
-back to LVT (3,986 swapped). Run s8 differs from run s7 in these figures: workload power 99.14 mW (target 99.27:
-met), setup at SS +73.3 ps, VDD drop 2.122%, SLVT share 2.19%; hold, spread, hold buffers and area are run s7's.
+Release 1.1 is the layout of commit 1fdf288. It was signed off in run s8 (``make signoff`` with
+``SIGNOFF_ARGS=--record`` on a clean clone of commit 1657c97, whose layout is 1fdf288's) and through the release
+bars in run rel3 (``signoff run signoff/fru.toml --release`` alone on the machine, commit 2dd4232, same layout),
+as *Sign-off run s8 and release run rel3* (``runs/s8_signoff.rst``) records. Both gave **SIGNOFF PASS**: 28
+checks passed in run s8 and 29 in run rel3, and every own script passed in run s8 (scan shift through all 16
+chains, BIST through the TAP, the four-state reset, the SLVT share, the outline, the clock tree with the
+release-1.1 spread targets, and the hand-off package). ``tb/pending`` lists one open item, the hold-buffer count
+(below).
 
-The layout of commit b6b5f1b and every other figure below come from run s7: ``make signoff``
-with ``SIGNOFF_ARGS=--record`` on a clean clone of commit b6b5f1b, which built the RTL into a routed, filled and
-changed layout, its GDS and the hand-off views, and then ran the sign-off command on all four modes and the
-project's own checks. *Sign-off run s7* (``runs/s7_signoff.rst``) gives every check's verdict, and *Run k2*
-(``runs/k2_clock_tree.rst``) the cause of 1.0's clock spread and the trials that built the new tree.
-
-Run s7 gave **SIGNOFF PASS**: 29 checks pass and five have nothing to judge (no antenna rules in the kit, no
-frozen or rebuilt view, no lower level, and the record that the run wrote). The project's own checks pass too: scan shift through all 16 chains, BIST
-through the TAP, the four-state reset, the SLVT share, the outline, the clock tree with the release-1.1 spread
-targets, and the hand-off package. ``tb/pending`` lists two open items, the hold-buffer count and the workload power (below).
-
-The release bars of 1.1 passed in run rel3 on the layout of commit 1fdf288.
+The hold buffers were counted with ``scripts/hold_classes.py`` on the final netlist of 1fdf288's layout as
+rebuilt in run s9, whose final DEF has the checksum of a build of commit 1fdf288 at four threads. Run s7 signed
+off an earlier layout of release 1.1 (commit b6b5f1b, without the threshold recovery); its figures stand in
+*Sign-off run s7* and in the column marked as earlier below.
 
 What changed
 ------------
 
 The RTL, the constraints, the outline, the pins and their order, the scan chains' order by clock branch and the
-power grid are those of release 1.0. The layout flow changed in four places (commit b6b5f1b):
+power grid are those of release 1.0. The layout flow changed in five places (commits b6b5f1b and 1fdf288):
 
 - Every clock gate takes ICGx1_ASAP7_75t_L in place of the RVT cell that synthesis maps, before the tree is built.
 - Each SRAM's clock buffer, by the macro's clock pin, is driven by a tap beside its feed net's driver, so the
@@ -52,6 +116,8 @@ power grid are those of release 1.0. The layout flow changed in four places (com
 - Every leaf of the ``clk`` tree that arrives early gets a delay cell ahead of its driver, into a band 40 ps
   below the latest leaf at SS and 20 ps below it at FF (853 cells).
 - Hold is repaired on the routed layout alone, to 8 ps, with the RVT delay cells allowed.
+- After the last repair, every SLVT cell with over 150 ps of setup slack at both corners goes back to the LVT
+  cell of the same footprint (3,986 swapped, 3,284 kept), which brings the workload power under 1.0's.
 
 The flow's calls of the router's own commands moved into ``tools/layout.tcl`` (commits ad41737 and 7f2e314,
 which rebuild release 1.0's final DEF to its checksum), and the open items moved from ``signoff/pending`` to
@@ -61,41 +127,46 @@ Measured results
 ----------------
 
 ====================================  ===========================  ==========================  ==========================
-target                                specification                release 1.0 (run s6)        release 1.1 (run s7)
+target                                specification                release 1.0 (run s6),       release 1.1 (run s8)
+                                                                   earlier
 ====================================  ===========================  ==========================  ==========================
-core clock, setup at SS               1.111 ns; 1.1: +54 ps        +63.3 ps                    +76.4 ps
+core clock, setup at SS               1.111 ns; 1.1: +54 ps        +63.3 ps                    +73.3 ps (shift +3,356.9)
 hold at FF                            no violation; 1.1: +6.0 ps   +3.3 ps                     +9.0 ps, every mode
 ``clk`` spread at SS and FF           1.1: 60 and 35 ps            109.2 and 50.8 ps           55.2 and 30.7 ps
 ``clk`` mean insertion at SS and FF   (figure)                     314.0 and 185.2 ps          297.8 and 179.3 ps
 hold buffers                          1.1: 2,900 or fewer          5,810                       3,619 (missed)
-power on the workload at SS           1.1: 99.27 mW or less        99.27 mW                    99.52 mW (missed)
+power on the workload at SS           1.1: 99.27 mW or less        99.27 mW                    99.14 mW
 standard-cell area                    1.1: no more than 1.0        26,160.6 µm²                26,003.4 µm²
-static IR drop, VDD and VSS           2.4%; 1.1: VDD 2.13%         2.13%, 1.60%                2.126%, 1.60%
+static IR drop, VDD and VSS           2.4%; 1.1: VDD 2.13%         2.13%, 1.60%                2.122%, 1.60%
 timing exceptions                     1.1: none new                19                          19
 SRAM clock lead at FF                 20 to 100 ps                 28.1 to 44.5 ps             26.8 to 48.7 ps
 sustained throughput                  3.4 updates per cycle        3.672                       3.672 (RTL frozen)
 BIST, start to done, through the TAP  5,000 cycles at most         3,349                       3,349
-SLVT share                            25% at most                  4.76%                       4.84%
+SLVT share                            25% at most                  4.76%                       2.19%
 cells                                 150,000 synthesized at most  125,670; 151,471 in layout  125,670; 150,272 in layout
 DRC, LVS, routing                     clean                        pass                        pass
 ====================================  ===========================  ==========================  ==========================
 
+Run s7, the earlier layout of commit b6b5f1b, read +76.4 ps of setup, 99.52 mW (missed) and an SLVT share of
+4.84%, with the same hold, spread, hold buffers and area as run s8.
+
 Hold buffers in the final layout, by class (``scripts/hold_classes.py``):
 
-===============================  ====================  ====================
-class                            release 1.0 (run s6)  release 1.1 (run s7)
-===============================  ====================  ====================
-functional                       3,185                 2,304
-input port and register          2,375                 1,068
-scan shift                       239                   242
-other                            11                    5
-total                            5,810                 3,619
-===============================  ====================  ====================
+===============================  ==============================  ================================
+class                            release 1.0 (run s6), earlier   release 1.1 (layout of run s8,
+                                                                 counted in run s9)
+===============================  ==============================  ================================
+functional                       3,185                           2,304
+input port and register          2,375                           1,068
+scan shift                       239                             242
+other                            11                              5
+total                            5,810                           3,619
+===============================  ==============================  ================================
 
 What the chip top receives
 --------------------------
 
-The package of ``make handoff`` has the same contents as 1.0's and passed its check in run s7 (40 of 40). The
+The package of ``make handoff`` has the same contents as 1.0's and passed its check in run s8 (40 of 40). The
 ``clk`` tree now arrives 16.2 ps earlier on average at SS and 5.9 ps earlier at FF than in release 1.0, so a top
 balanced to 1.0's insertion delays must be balanced again to the figures of the *Leatherback-FRU integration
 notes*, section *Clocks*. The block keeps +9.0 ps of hold at FF in sign-off, which covers the 4 to 6 ps by which
@@ -108,9 +179,6 @@ Open items
   ``tb/pending`` with its cause. The balancing delays the leaves that arrived early, and every path into their
   registers must then be held longer; the trials that kept those leaves early needed about 2,300 buffers but
   spread 41 ps at FF, against the target of 35 (*Run k2*).
-- The power target of 99.27 mW is met in run s8 (99.14 mW); run s7, without the threshold recovery, read
-  99.52 mW, since the 853 delay cells in the leaves and the LVT clock gates raise the clock's share from 7.48 to
-  8.09 mW.
 - What release 1.0 left undone stands (section *Release 1.0*, *Open items*).
 
 Known weaknesses

@@ -443,6 +443,11 @@ Every clock gate, those that synthesis adds included, takes ``scan_en`` at its t
 buffered as a tree. The TAP stays out of the chains so that it keeps working during scan. A shift simulation
 through all chains on the final netlist shows that shift works.
 
+From release 1.2, each ``scan_out[k]`` passes an AND gate ahead of its port buffer, beside its pin, whose other
+input is ``scan_mode``, so the outputs are 0 outside scan mode, as the interface gives them, and follow the chain ends
+unchanged in scan mode. Release 1.1 drove them from the chain ends in every mode, so they toggled with
+functional data and were unknown after power-up.
+
 Memory BIST
 -----------
 
@@ -626,6 +631,59 @@ alone, keeps hold margin. These are the project's own targets for it, measured b
 Every target and check of 1.0 holds as well: SIGNOFF PASS, and the project's own checks (scan shift through every
 chain, BIST through the TAP within 5,000 cycles, four-state reset, SLVT share, outline, clock check, hand-off
 check).
+
+Release 1.2 targets
+-------------------
+
+Release 1.2 gates ``scan_out`` with ``scan_mode`` (section *Scan*). It is made as an engineering change on the
+routed database of release 1.1, not as a rebuild: the RTL, constraints and flow of 1.1 stay as they are and
+still rebuild 1.1's final DEF to its checksum, and ``eco/scan_out_gate.tcl`` adds one gate per output on a copy
+of that database. These are the project's own targets for it, against release 1.1 (run s8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Item
+     - Target
+     - Measured by
+   * - Sign-off
+     - SIGNOFF PASS on ``signoff/fru_eco.toml``, whose ``[frozen]`` table keeps the ports, pins, pin order,
+       outline, placement and clock tree of 1.1's final layout
+     - The sign-off command (``frozen``, ``goals`` and every other check).
+   * - Cells
+     - 40 or fewer added, no cell of 1.1 moved, only fill cells removed
+     - ``frozen`` figures (``cells_added``, ``cells_moved``) and the change's own log, which lists every fill
+       cell it removes and adds.
+   * - ``scan_out`` after reset
+     - every bit known and 0 (1.1: unknown)
+     - The four-state reset simulation with ``scan_out`` checked (``make sim-reset-scan-out``).
+   * - Leaving scan mode
+     - each ``scan_out[k]`` follows its chain in shift, and is 0 in every cycle after ``scan_mode`` falls,
+       through the resets and a functional step whose ingress, egress and register reads are checked
+     - The mode-change simulation on the final netlist (``make sim-mode-change``).
+   * - Setup at SS
+     - +71.3 ps or more in func, capture and bist (1.1: +73.3 ps)
+     - Sign-off timing.
+   * - Hold at FF
+     - +6.0 ps or more in every mode
+     - Sign-off timing.
+   * - Workload power
+     - 99.14 mW or less
+     - Sign-off power.
+   * - VDD drop
+     - 2.13% or less
+     - Sign-off IR drop.
+   * - Timing exceptions
+     - none beyond 1.1's 19
+     - The constraints and sign-off's exception audit.
+   * - ``clk`` tree
+     - unchanged: the clock check's figures equal 1.1's
+     - The clock check (``make clock-check``).
+
+Every own check of 1.1 passes on the final netlist of 1.2 as well: scan shift through every chain, BIST through
+the TAP within 5,000 cycles, four-state reset, SLVT share, outline, clock check and hand-off check. The hold-buffer
+target of 1.1 stays open as 1.1 left it, since 1.2 does not rebuild the base.
 
 
 Sizes and margins

@@ -16,6 +16,10 @@ gives that order. Its simulations gave the same figures: shift through all 16 ch
 the start request, ``ingress_ready`` 262 cycles after the core reset release and 4 cycles after leaving BIST. Its
 sign-off slack in the four modes is +76.4 ps of setup at SS (+3,359.9 ps in shift) and +9.0 ps of hold at FF.
 
+Release 1.2 (run s10, *Sign-off run s10*) changes one thing that these notes describe: each ``scan_out[k]`` is 0
+while ``scan_mode`` is 0 (see the row for ``scan_out`` outside scan below). The chains, their order, lengths, inversion
+and lockup latch are release 1.1's, and so is ``chains.tsv``.
+
 
 Modes at a glance
 =================
@@ -177,14 +181,17 @@ Protocol
      - Hold it at 0 throughout shift and capture. The TAP is not scanned, and its reset keeps the isolation and
        BIST start requests that enter the scanned ``clk`` synchronizer at 0.
    * - ``scan_out`` outside scan
-     - Each ``scan_out[k]`` is driven from the last element of chain k in every mode, so it is not constant in
-       func. An RTL simulation shows it at 0 instead (Interface, section *Ports*).
+     - Each ``scan_out[k]`` passes an AND gate with ``scan_mode`` ahead of its port buffer, so it is 0 whenever
+       ``scan_mode`` is 0 and follows the last element of chain k while ``scan_mode`` is 1. It falls to 0 within
+       the gate's delay of ``scan_mode`` falling, whatever the chains hold. Releases 1.0 and 1.1 drove it from
+       the chain end in every mode.
 
 Chains
 ------
 
 The chain order below is the one that the layout flow of run s6 wrote to ``chains.tsv`` beside the final
-netlist (``build/fru/final/chains.tsv``). Every chain begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
+netlist (``build/fru/final/chains.tsv``, which release 1.2 copies unchanged to ``build/fru12/final/``). Every chain
+begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
 16 chains hold 38,838 scan flops and one lockup latch, and their lengths differ by one flop (0.04%).
 
 .. list-table::
@@ -546,9 +553,9 @@ block's registers while a tester uses its TAP (Integration notes, section *Scan 
 What was simulated on the final netlist
 =======================================
 
-Every simulation below ran on the routed netlist of run s6 without delays. It shows function, not timing. The
-SRAMs and the clock gate were represented by the project's own behavioural models. In the first three
-simulations, the LVT and SLVT cells ran as their RVT equivalents.
+Every simulation below ran on a routed netlist without delays: the two of release 1.2 on run s10's, the others on
+run s6's. They show function, not timing. The SRAMs and the clock gate were represented by the project's own
+behavioural models. In all but the gate-level testbench, the LVT and SLVT cells ran as their RVT equivalents.
 
 .. list-table::
    :header-rows: 1
@@ -577,6 +584,19 @@ simulations, the LVT and SLVT cells ran as their RVT equivalents.
        600 idle cycles. No handshake output may be unknown once its domain has been in reset for three edges,
        and ``tap_tdo`` may never be unknown.
      - PASS. ``ingress_ready`` rose 262 cycles after the core reset release.
+   * - Mode change, release 1.2 (four-state)
+     - Shift mode from time 0 with the resets high and ``tap_trst_n`` low. It shifts random bits through all
+       16 chains for 2,556 edges and checks every ``scan_out[k]`` against the bit that entered its chain as many
+       edges earlier. Then it lowers ``scan_en``, asserts ``rst_n`` and ``s_axi_aresetn`` for three edges with
+       ``scan_mode`` still 1, lowers ``scan_mode``, switches to the functional clocks, releases the resets and
+       runs one checked step: 23 ingress flits for 37 atoms of three home nodes, the drain held by credits and
+       then released, every egress flit and sum, and the registers read over AXI4-Lite. ``scan_out`` must be
+       0 in every ``clk`` cycle from the fall of ``scan_mode``.
+     - PASS on release 1.2's netlist, with ``scan_out`` at 0 in all 1,321 cycles. On release 1.1's netlist
+       the same simulation fails on ``scan_out`` alone.
+   * - Four-state reset with ``scan_out`` checked, release 1.2
+     - The four-state reset simulation above, with ``scan_out`` required to be 0 from the third ``clk`` edge.
+     - PASS on release 1.2's netlist. Release 1.1's netlist fails it, with ``scan_out`` unknown.
    * - Gate-level testbench (two-state, run by the sign-off command)
      - The block's own testbench, run from three random starts and from all ones in func mode. It includes
        INTEST in mid-traffic and in mid-drain with credits returned while isolated, BIST with refused
@@ -585,9 +605,9 @@ simulations, the LVT and SLVT cells ran as their RVT equivalents.
 
 Not simulated:
 
-* scan capture: no simulation lowers ``scan_en`` with ``scan_mode`` at 1, and the project has no test
-  patterns. Capture is covered only by static timing (run s6).
-* any change of ``scan_en``, and any reset asserted while ``scan_mode`` is 1
-* leaving scan for func (the order under `Entering and leaving each mode`_)
+* scan capture of a pattern: the mode-change simulation lowers ``scan_en`` with ``scan_mode`` at 1 only to leave
+  scan, checks nothing that the flops capture there, and the project has no test patterns. Capture is covered
+  only by static timing.
+* entering scan from func, and any change of ``scan_en`` back to 1
 * any simulation with timing annotation: every timing figure in these notes comes from static timing
 * the real SRAM macros, which have no layout and only a typical timing view

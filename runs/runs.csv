@@ -28,3 +28,7 @@ p3,eco,run s7 change-stage database; SLVT cells with over 150 ps of setup slack 
 k3,cts,frozen RTL; run s6 stitched database; flow of commit 1fdf288; builder options C1 C2 C3 G1 (tree stage) and trials D4f F1f F2f (through the change stage),,,,76.4,0.0,,,,10.4,0,not run,hold buffers against HA (3619): D4f latest gated groups brought forward 3779; F1f builder without data-path timing 3875 (setup +36.6; SRAM lead 103.8 ps fails); F2f with a 25 ps skew limit 5540; none taken into the flow; figures of D4f on the change stage extraction (runs/k2_clock_tree.rst)
 s8,signoff,make signoff on a clean clone of commit 1657c97 (layout of 1fdf288; SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6); release 1.1 with threshold recovery,,26003,55.36,73.3,0.0,73.3,73.3,3356.9,9.0,0,0,SIGNOFF PASS: 28 checks pass; 6 N/A (lock passed alone in the checkout); IR 2.122% VDD; power 99.14 mW (target 99.27: met); 3619 hold buffers (target 2900: missed); own checks all pass; SLVT 2.19%
 rel3,release,signoff run --release -j 6 on the clone of run s8 at commit 2dd4232 (layout of 1fdf288),,26003,,73.3,0.0,73.3,73.3,3356.9,9.0,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A; release bars of release 1.1
+g1,eco,frozen RTL; release 1.1's final database rebuilt unchanged (final DEF 43d57de6 as a build of commit 1fdf288); eco/scan_out_gate.tcl of commit 8f37603,,,,69.8,0.0,69.8,69.8,3313.4,9.6,0,0,16 AND2 gates added ahead of the scan_out port buffers in place of 16 decaps; 0 cells moved; 14 fill cells added; 33 nets routed again; per-mode slack in the flow's timer equal to release 1.1's; scan_out paths in capture 134.2 to 109.6 ps setup at SS; the first version (commit 2d01b61) put the gates between buffer and pin (runs/g1_scan_out_gates.rst)
+s9a,signoff,make signoff on a clean clone of commit 2d01b61 (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) beside a CI dry run and timing sessions,,,,,,,,,,,,sign-off command killed by the kernel for want of memory after 359 s (exit 137); the nine own checks passed; no verdict; run again alone as run s9
+s9,signoff,"make signoff on a clean clone of commit 2d01b61 (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6), alone; gates between port buffer and pin",,,,,,,,,9.0,,,stopped after 3602 s with electrical failed (port_buffers: 16 scan_out ports driven by the gates with no buffer); 22 checks passed by then (frozen 6 of 6; slack 84 of 84; power and ir pass); the constraint audits faults goals and record not reached
+s10,signoff,make signoff on a clean clone of commit 8f37603 (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) alone; release 1.2 (scan_out gates ahead of the port buffers on release 1.1's routed database),,26005,55.37,75.9,0.0,75.9,75.9,3359.9,9.0,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A (lock passed alone in the checkout); frozen 6 of 6 (16 cells added; 0 moved); goals 14 of 14; power 99.1413 mW; IR 2.122% VDD; 19 exceptions; own checks 10 of 10; 3619 hold buffers; three SRAM lead figures 0.1 ps off 1.1's (runs/s10_signoff.rst)

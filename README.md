@@ -8,64 +8,69 @@ a March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Final layout by unit](doc/images/fru_final.png)
 
-The picture shows the final layout of run s7 (commit b6b5f1b; release 1.1's layout of commit 1fdf288 differs only in cell thresholds) with each cell in the colour of its
-unit. Flits enter at the ingress pins on the west edge, pass the fan-out and hash and the crossbar to the bank
-logic under the eight bank SRAMs (B0 to B7) along the north edge, and leave through the drain and packer, the two
-staging SRAMs (S0, S1) in the south-east and the egress registers at the east edge. The register port, TAP and
-scan pins lie on the south edge. `make final-picture` draws it with `scripts/unit_picture.py`.
+The picture shows the final layout of release 1.2 (run s10) with each cell in the colour of its unit. Flits enter
+at the ingress pins on the west edge, pass the fan-out and hash and the crossbar to the bank logic under the eight
+bank SRAMs (B0 to B7) along the north edge, and leave through the drain and packer, the two staging SRAMs (S0, S1)
+in the south-east and the egress registers at the east edge. The register port, TAP and scan pins lie on the south
+edge. The 16 scan output gates of release 1.2 stand in the lowest row between 201 and 224 µm from the west edge,
+right of the black clock pin, each within 1.1 µm of its output's port buffer; at 0.32 µm wide they are too small
+to show. `make final-picture` draws the picture with `scripts/unit_picture.py`.
 
 ## Status
 
-This README describes release 1.1, the layout of commit 1fdf288, signed off in run s8 and through the release bars in run rel3 (`runs/s8_signoff.rst`). Run s8 is run s7's flow with one added step: after the last repair, SLVT cells with over 150 ps of setup slack go back to LVT, which brings the workload power to 99.14 mW. The paragraphs below describe run s7 on commit b6b5f1b; where run s8 differs, the table says so. Release 1.1 keeps the RTL, the outline, the pins
-and the pin order of release 1.0 and rebuilds the `clk` tree and the hold repair, so that a chip top timing the
-block flat keeps hold margin (specification, section *Release 1.1 targets*; `runs/k2_clock_tree.rst`).
+This README describes release 1.2. Its layout is release 1.1's final database (commit 1fdf288's, rebuilt unchanged)
+with one engineering change, `eco/scan_out_gate.tcl` of commit 8f37603: each `scan_out[k]` passes an AND gate with
+`scan_mode` ahead of its port buffer, beside its pin, so the scan outputs are 0 outside scan mode, as the interface gives them.
+Release 1.1 drove them from the chain ends in every mode, so they toggled with functional data and were unknown
+after power-up. The change adds 16 gates in place of 16 decaps, moves no cell and routes 33 nets again
+(`runs/g1_scan_out_gates.rst`; specification, section *Release 1.2 targets*).
 
-Run s7, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6` on a clean clone of commit b6b5f1b, took the RTL to a
-routed, filled and changed layout, its GDS and the hand-off views in 10 minutes, and ran the sign-off command on
-all four modes (func, shift, capture, bist) at SS, TT and FF in 2 hours 20 minutes. Its verdict is **SIGNOFF
-PASS**: 29 checks pass, among them setup and hold in every mode, the four constraint audits, the static IR drop,
-DRC, LVS, routing, equivalence with the RTL, the gate-level testbench, the mutants, the goals and the planted
-faults, and five have nothing to judge (no antenna rules in the kit, no frozen or rebuilt view, no lower level, and
-the record that the run wrote). Every project check passes as well: scan shift through all 16 chains, BIST through
-the TAP, the four-state reset, the SLVT share, the outline, the clock tree (with the release-1.1 spread targets)
-and the hand-off package. After run s8, `tb/pending` lists one release-1.1 target that the layout misses, the hold-buffer
-count, with its figures and cause. `runs/s7_signoff.rst` gives each check's verdict, and
-`runs/signoff.csv` holds the figures that the run recorded. The release bars of 1.1 (`signoff run signoff/fru.toml
---release`) ran alone in run rel3 on the layout of commit 1fdf288: SIGNOFF PASS, 29 checks passing.
+Run s10, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6` on a clean clone of commit 8f37603, rebuilt release
+1.1 in 9 minutes (its final DEF has the checksum of a build of commit 1fdf288), applied the change, built the GDS
+and hand-off views and ran the sign-off command on `signoff/fru_eco.toml` in 1 hour 56 minutes. Its verdict is
+**SIGNOFF PASS**: 29 checks pass, among them `frozen`, the 14 goals, setup and hold in every mode, the four constraint audits, the static IR drop, DRC, LVS, routing, the electrical rules, equivalence with the RTL, the gate-level testbench, the mutants and the planted faults (11, the two new simulations failing on release 1.1's netlist among them), and five have nothing to judge (lock in the clone, antenna, rebuilt, levels, and the record that the run wrote). The `frozen` check finds the ports, pins, pin order, outline, placement and clock
+tree of 1.1's final layout unchanged, with 16 cells added, none moved or removed and 35 nets counted as rerouted (the change routed 33 again). Every
+project check passes as well: scan shift through all 16 chains, BIST through the TAP, the four-state reset, the
+SLVT share, the outline, the clock tree, the hand-off package, and release 1.2's reset simulation with `scan_out`
+checked and its mode-change simulation. `runs/s10_signoff.rst` gives each check's verdict and the runs that
+failed on the way (s9a, killed for want of memory beside a CI dry run, and s9, whose first version of the change
+failed the electrical check). The release bars of 1.2 have not run yet.
 
-Release 1.0 is the layout of commit 7023e30, signed off in run s6 and through the release bars in run rel2; its
-figures stand in the release notes (`doc/release_notes.rst`, section *Release 1.0*).
+Release 1.1 (commit 1fdf288, runs s8 and rel3) and release 1.0 (commit 7023e30, runs s6 and rel2) stand in the
+release notes (`doc/release_notes.rst`). `make signoff RELEASE=1.1` rebuilds and signs off release 1.1 with its own
+configuration, `signoff/fru.toml`.
 
 The RTL is frozen (specification, section *RTL freeze*), and the outline is fixed at 337.338 by 224.910 µm (core
 333.018 by 220.590 µm, 1.4999:1), which gives 53.96% utilization before the clock tree.
 
-| target | specification | release 1.0 (run s6) | run s7 (commit b6b5f1b); release 1.1 is run s8 where noted |
+| target | specification | release 1.1 (run s8), earlier | release 1.2 (run s10) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns in every mode; 1.1: +54 ps or more in func, capture and bist | +63.3 ps | run s8: +73.3 ps in func, capture and bist; +3,356.9 ps in shift (10 ns) (run s7: +76.4) |
-| Hold at FF | no violation in any mode; 1.1: +6.0 ps or more | +3.3 ps | +9.0 ps in every mode |
-| `clk` spread at the registers | 10% of the period (111.1 ps); 1.1: 60 ps at SS, 35 ps at FF | 109.2 ps at SS, 50.8 ps at FF | 55.2 ps at SS, 30.7 ps at FF |
-| Hold buffers in the final layout | 1.1: 2,900 or fewer | 5,810 | **3,619, target missed** (`tb/pending`); run s8 changes no hold buffer |
+| `scan_out` outside scan | 0 while `scan_mode` is 0 (interface); 1.2: known and 0 after reset | follows the chain ends; unknown after reset | 0 after reset and in every cycle after leaving scan (`make sim-reset-scan-out`, `make sim-mode-change`) |
+| Change on 1.1's database | 1.2: 40 cells or fewer added, none moved, only fill removed; `frozen` keeps ports, pins, pin order, outline, placement, clock tree | (none) | 16 gates added, 0 moved, 16 decaps removed, 33 nets routed again; `frozen` 6 of 6 |
+| Core clock, setup at SS | 1.111 ns in every mode; 1.2: +71.3 ps or more in func, capture and bist | +73.3 ps; +3,356.9 ps in shift | +75.9 ps in func, capture and bist; +3,359.9 ps in shift |
+| Hold at FF | no violation in any mode; 1.2: +6.0 ps or more | +9.0 ps in every mode | +9.0 ps in every mode |
+| `clk` spread at the registers | 10% of the period (111.1 ps); 1.1: 60 ps at SS, 35 ps at FF; 1.2: every clock check figure equal to 1.1's | 55.2 ps at SS, 30.7 ps at FF | 55.2 ps at SS, 30.7 ps at FF, every insertion figure the same; **three SRAM lead figures differ by 0.1 ps** (`tb/pending`) |
+| Hold buffers in the final layout | 1.1: 2,900 or fewer | 3,619 | **3,619, target missed** (`tb/pending`), as 1.1 left it |
 | Sustained throughput | 3.4 updates per cycle or more | 3.672 | 3.672 (drain 1,405 cycles beside it), testbench run `workload` on the frozen RTL |
 | Latency, ingress port to bank write | 10 cycles at most | 7 | 7, testbench run `latency` |
 | BIST, start to done, read through the TAP | 5,000 cycles at most | 3,349 | 3,349 on the final netlist, all ten FAIL bits clear (`make sim-bist`) |
 | Scan | 16 chains within 2%, lockup latches between trees | 2,427 or 2,428 flops, one lockup latch | the same chains; shift passes through every chain of the final netlist (`make sim-scan`) |
-| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,670 synthesized; 151,471 logic cells | 125,670 synthesized; 150,272 logic cells in the final layout |
-| SLVT share | 25% of cells at most | 4.76% | run s8: 2.19% (run s7: 4.84%) (`scripts/slvt_share.py` on the final DEF) |
-| Outline | 1.5:1, 54% utilization | 1.4999:1, 53.96% before the tree | the same outline; 55.36% final (`make outline-check`) |
-| Standard-cell area | 1.1: no more than 1.0's | 26,160.6 µm² | 26,003.4 µm² (sign-off) |
-| Power | workload power at SS; 1.1: 99.27 mW or less | 99.27 mW | run s8: 99.14 mW, target met (leakage 2.18, clock 8.09 mW); run s7: 99.52 mW |
-| Static IR drop | 2.4% at workload power (3% at 1.25 times); 1.1: VDD at 2.13% or less | 2.13% VDD, 1.60% VSS | run s8: 2.122% (13.37 mV) on VDD, 1.60% on VSS |
-| SRAM clock lead | 20 to 100 ps ahead of the driving registers at SS and FF | 27.0 to 86.4 ps at SS, 28.1 to 44.5 ps at FF | 34.6 to 92.0 ps at SS, 26.8 to 48.7 ps at FF (`make clock-check`) |
-| Timing exceptions | 1.1: none beyond 1.0's | 19 | the same 19 |
-| Routing | signals on M1 to M7 | no overflow, no router violation | no overflow, no router violation |
-| DRC and LVS | nothing beyond a stock block's markers | pass | DRC 3 of 3 on 157 sampled windows and LVS 7 of 7 pass, the SRAMs as black boxes |
+| Cells | about 50,000 (estimate); sign-off ceiling 150,000 synthesized | 125,670 synthesized; 150,272 logic cells | 125,670 synthesized; 150,288 logic cells in the final layout |
+| SLVT share | 25% of cells at most | 2.19% | 2.19% (`scripts/slvt_share.py` on the final DEF) |
+| Outline | 1.5:1, 54% utilization | 1.4999:1; 55.36% final | the same outline; 55.37% final (`make outline-check`) |
+| Power | workload power at SS; 1.2: no more than 1.1's 99.14 mW | 99.1437 mW | 99.1413 mW (leakage 2.18 mW) |
+| Static IR drop | 2.4% at workload power (3% at 1.25 times); 1.2: VDD at 2.13% or less | 2.122% VDD, 1.60% VSS | 2.12% VDD, 1.60% VSS |
+| SRAM clock lead | 20 to 100 ps ahead of the driving registers at SS and FF | 34.6 to 92.0 ps at SS, 26.8 to 48.7 ps at FF | the same ranges (`make clock-check`) |
+| Timing exceptions | 1.2: none beyond 1.1's | 19 | the same 19 |
+| DRC, LVS and routing | nothing beyond a stock block's markers; no overflow, no router violation | pass | DRC 3 of 3 on the sampled windows, LVS 7 of 7 and routing 6 of 6 pass, the SRAMs as black boxes |
 
-All release-1.1 figures come from run s7 on the layout of commit b6b5f1b, those of 1.0 from run s6 on commit
-7023e30. The sign-off figures are the sign-off command's; the clock figures come from `make clock-check` and the
-hold buffers from `scripts/hold_classes.py` on the final netlist.
+The release-1.2 figures come from run s10 on the layout of commit 8f37603, those of 1.1 from run s8. The
+sign-off figures are the sign-off command's; the clock figures come from `make clock-check` and the hold buffers
+from `scripts/hold_classes.py` on the final netlist.
 
-Clock insertion delay and spread per tree, from each clock pin to the registers on the final layout of run s7
-(late arrivals of the rising edge with the 5% derate, `make clock-check`):
+Clock insertion delay and spread per tree, from each clock pin to the registers on the final layout (late
+arrivals of the rising edge with the 5% derate, `make clock-check`). Run s10 gives the same figures as runs s7 and
+s8, since the change leaves the trees' cells as they are:
 
 | tree | registers | insertion at SS, min to max (mean) | spread at SS | insertion at FF, min to max (mean) | spread at FF |
 |---|---|---|---|---|---|
@@ -73,21 +78,16 @@ Clock insertion delay and spread per tree, from each clock pin to the registers 
 | `s_axi_aclk` | 86 | 313.4 to 314.9 ps (314.3) | 1.5 ps | 174.2 to 176.0 ps (175.1) | 1.8 ps |
 | `tck` | 58 | 68.2 to 72.1 ps (70.0) | 4.0 ps | 44.1 to 48.2 ps (45.3) | 4.1 ps |
 
-The 1.0 tree spread over 109.2 ps because each SRAM's clock buffer was hung on a tree net after the builder had
-balanced it, with up to 160 µm of wire, and because the gated branches sat 22 ps behind the free ones; the
-builder's own estimate agreed with the timer (`runs/k2_clock_tree.rst`). In release 1.1 a tap by the feed drives
-each SRAM's wire, the clock gates are LVT cells, 853 delay cells bring the early leaves into a band below the
-latest, and hold is repaired on the routed layout alone.
+Hold buffers in the final layout, by class (`make hold-count`, `scripts/hold_classes.py`), counted on release
+1.1's final netlist as rebuilt in the clone of run s9 and on release 1.2's in the clone of run s10:
 
-Hold buffers in the final layout, by class:
-
-| class | release 1.0 (run s6) | release 1.1 (run s7) |
-|---|---|---|
-| functional | 3,185 | 2,304 |
-| input port, alone or with registers | 2,375 | 1,068 |
-| scan shift | 239 | 242 |
-| other | 11 | 5 |
-| total | 5,810 | 3,619 (target 2,900) |
+| class | release 1.0 (run s6) | release 1.1 (layout of run s8) | release 1.2 (run s10) |
+|---|---|---|---|
+| functional | 3,185 | 2,304 | 2,304 |
+| input port, alone or with registers | 2,375 | 1,068 | 1,068 |
+| scan shift | 239 | 242 | 242 |
+| other | 11 | 5 | 5 |
+| total | 5,810 | 3,619 (target 2,900) | 3,619 |
 
 The testbench figures come from `tests/run_bench.sh` on the frozen RTL. The second, dilute workload of 1,085 atoms
 gives 3.546 updates per cycle and is not a target. `runs/runs.csv` holds the table of runs and `runs/` a record of
@@ -98,16 +98,21 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 
 ### Open items and known weaknesses
 
-- Open in `tb/pending`: the hold-buffer target of release 1.1 is missed, 3,619 against 2,900 (1.0: 5,810). The
-  balancing delays the leaves that arrived early, and every path into their registers must then be held longer;
-  trials that kept those leaves early needed about 2,300 buffers but spread 41 ps at FF against 35. Three
-  attempts (hold on the routed layout alone, the RVT delay cells, a setup margin of 0) and three more after run s7
-  (latest gated groups forward, trees without data-path timing) are recorded in
-  `runs/k2_clock_tree.rst`.
-- The workload power target of release 1.1 is met in run s8 (99.14 mW against 99.27) by the threshold recovery
-  step; run s7 without it read 99.52 mW (`runs/s7_signoff.rst`, `runs/s8_signoff.rst`).
-- Next attempt at the hold-buffer target: routed hold margins of 3 and 3.5 ps give 2,750 and 2,851 buffers with
-  +7.1 and +7.5 ps hold at FF in the flow (`runs/k2_clock_tree.rst`); no sign-off run has measured them.
+- Open in `tb/pending`: the clock check's figures of release 1.2 equal 1.1's in every insertion and spread figure,
+  but three of the 20 SRAM lead figures differ by 0.1 ps, so that release-1.2 target is missed after one attempt.
+  The tree's cells, places and sinks are unchanged; the router most likely moved pieces of neighbouring wires
+  while routing the changed nets again (`runs/s10_signoff.rst`).
+- Open in `tb/pending`: the hold-buffer target of release 1.1 is missed, 3,619 against 2,900 (1.0: 5,810), and
+  release 1.2 keeps 1.1's hold buffers, since it does not rebuild the base. The balancing delays the leaves that
+  arrived early, and every path into their registers must then be held longer; trials that kept those leaves
+  early needed about 2,300 buffers but spread 41 ps at FF against 35. Six attempts are recorded in
+  `runs/k2_clock_tree.rst`. The next one, routed hold margins of 3 and 3.5 ps, gave 2,750 and 2,851 buffers with
+  +7.1 and +7.5 ps hold at FF in the flow, and needs a rebuilt base and a sign-off run.
+- From release 1.2 the Liberty models give `scan_out` as a constant 0 with no timing arc, because they are written
+  from the func constraints, which hold `scan_mode` at 0. Test-mode timing of `scan_out` comes from the netlist,
+  the SPEF and the SDC of shift or capture (integration notes, section *Hand-off views*). The flow's own
+  constraints, which leave `scan_mode` free, read -5.0 ps of hold on the static path from `scan_mode` through the
+  new gates to `scan_out`; no sign-off mode has that path.
 - The design holds 125,670 synthesized cells against the requirement's estimate of about 50,000, below the
   sign-off ceiling of 150,000. The queues and merge windows that the sustained figure needs hold most of the
   38,900 registers (`runs/c1_cell_count.rst`).
@@ -124,12 +129,11 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   boxes.
 - ASAP7's technology LEF has no antenna rules, so the flow's antenna check finds nothing and no antenna repair
   ran.
-- The netlist simulations run without delays, so they show function, not timing. Scan capture is not simulated,
-  the shift simulation uses one pattern seed, and no simulation toggles `scan_en`: the shift simulation holds it
-  at 1 throughout. Leaving scan for functional mode, as the test-mode notes describe it, has not been simulated.
-- The SRAM macros have no scan bypass, so scan shift and capture can overwrite their contents. `scan_out` is not
-  gated outside scan, so it follows the last flop of each chain in every mode and is unknown after power-up in
-  the four-state netlist simulation.
+- The netlist simulations run without delays, so they show function, not timing. Scan capture of a pattern is not
+  simulated, and the project has no test patterns. The mode-change simulation of release 1.2 lowers `scan_en` and
+  then `scan_mode` to leave scan, but checks nothing that the flops capture there, and no simulation enters scan
+  from func.
+- The SRAM macros have no scan bypass, so scan shift and capture can overwrite their contents.
 - The mutant check passes on its default draw (30 of 30 and 18 of 20 in CI) and on a second draw (29 of 30 and
   20 of 20, run m4). Two survivors of the default draw and one of the second are argued in
   `runs/m1_mutants.rst` as changes that no port shows. `scan_mode` is tested in the RTL testbench only while the
@@ -139,26 +143,26 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   measured again. The Liberty models carry the block's on-chip variation in their checks only, not in their
   delay arcs. The hand-off check holds every view to the netlist, so it finds damage and drift between views,
   not design errors.
-- The static IR drop meets its limit with 0.27 points to spare on VDD (2.126%), where it is highest at the SRAM
+- The static IR drop meets its limit with 0.28 points to spare on VDD (2.12%), where it is highest at the SRAM
   clock buffers along the north edge (`runs/ir2_grid.rst`).
-- A full sign-off run takes 2 hours 20 minutes on this machine with six jobs (run s7), most of it in twelve
-  timing sessions, DRC on the sampled windows and four constraint audits of 44 to 50 minutes each, two at a time. Its main
-  process takes up to 19 GB, so two runs side by side do not fit in the machine's 47 GB.
-- CI passed on clean clones of commits b6b5f1b, 06e9f91 and f0af038 (6 passed, 0 failed, in 8 to 14 minutes),
-  and before that on 7023e30, cdbfc8d and 0a3332b. Later commits change documents only.
+- A full sign-off run takes about two hours on this machine with six jobs (run s10: 1 hour 56 minutes), most of it in
+  twelve timing sessions, DRC on the sampled windows and four constraint audits. Its main process takes up to 19
+  GB, so nothing else of size may run beside it: run s9a was killed for want of memory beside a CI dry run.
+- CI passed on clean clones of commits b6b5f1b, 06e9f91 and f0af038 before release 1.2. A dry run of `scripts/ci.sh` with an empty HOME on commit fa49cb2 passed 6 of 7 steps; the model tests failed there only because the freshly started machine had no pytest, which `.ci/run` installs, and passed 25 of 25 once it was installed.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | The test command. Model tests, the RTL sign-off checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early sign-off of the placed design and the project's own layout and SLVT checks. |
-| `make signoff` | Builds the final layout, its GDS and hand-off views from the RTL, runs the sign-off command on all four modes, then the project's own checks: scan shift through every chain, BIST through the TAP and the four-state reset simulation on the final netlist, the SLVT share, the outline, the clock tree and the hand-off package, and lists the rows of `tb/pending`. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`; `SIGNOFF_JOBS` sets the command's jobs (4 by default, 6 in run s7). |
-| `signoff run signoff/fru.toml --release --out build/signoff/release` | The release bars on what `make signoff` built, in a run of its own once that run's record is committed. It compares the figures with `runs/signoff.csv` and allows no open item. |
+| `make signoff` | Builds release 1.1's final layout from the RTL, applies release 1.2's change to it, builds the GDS and hand-off views, runs the sign-off command on `signoff/fru_eco.toml` (all four modes, the `[frozen]` comparison with 1.1's final layout and the release-1.2 goals), then the project's own checks: scan shift through every chain, BIST through the TAP and the four-state reset simulation on the final netlist, the SLVT share, the outline, the clock tree, the hand-off package, and release 1.2's reset simulation with `scan_out` checked and its mode-change simulation. It lists the rows of `tb/pending`. `RELEASE=1.1` signs off release 1.1 with `signoff/fru.toml` instead. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`; `SIGNOFF_JOBS` sets the command's jobs (4 by default, 6 in run s10). |
+| `signoff run signoff/fru_eco.toml --release --out build/signoff/release` | The release bars on what `make signoff` built, in a run of its own once that run's record is committed. It compares the figures with `runs/signoff.csv` and allows no open item. |
 | `bash tests/run_bench.sh` | Every testbench run in Verilator, about 2 s after a 30 s build. |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `views` | One stage each, with a saved database under `build/fru/`. A stage is rebuilt when its inputs change. `eco` is the engineering change on the routed layout: it sets the SRAM clock leads on extracted wires and repairs the last violations. |
 | `make eco-timing` | Every mode timed at SS and FF on the parasitics of the engineering change. |
-| `make handoff` | The hand-off package under `build/fru/handoff/`: GDS, LEF, netlist, pin order, Liberty at SS, TT and FF, SPEF, SDC of each mode, the scan chain description and a manifest, with a check that each port's direction and width agree across them. |
-| `make sim-scan`, `sim-bist`, `sim-reset`, `outline-check`, `clock-check`, `handoff-check` | The project's own checks on what `make signoff` built. |
+| `make scan-out-eco`, `scan-out-eco-timing` | Release 1.2's change on a copy of release 1.1's final database, under `build/fru12/final/`, and every mode timed on its parasitics. |
+| `make handoff` | The hand-off package of the release's final layout under `build/fru12/handoff/` (`build/fru/handoff/` with `RELEASE=1.1`): GDS, LEF, netlist, pin order, Liberty at SS, TT and FF, SPEF, SDC of each mode, the scan chain description and a manifest, with a check that each port's direction and width agree across them. |
+| `make sim-scan`, `sim-bist`, `sim-reset`, `sim-reset-scan-out`, `sim-mode-change`, `outline-check`, `clock-check`, `handoff-check`, `hold-count` | The project's own checks on what `make signoff` built, for release 1.2 or, with `RELEASE=1.1`, release 1.1. |
 | `make equiv` | Equivalence of the placed netlist with the RTL. |
 | `make picture`, `make final-picture` | Pictures of the placed layout, and of the final layout by unit. |
 | `python3 -m pytest tests` | The reference model's own tests. |
@@ -185,7 +189,8 @@ Python 3.11 with pytest and NumPy runs the reference model.
 | `model/` | the reference model, the workload generator and the queue model |
 | `constraints/` | one SDC per mode, and the layout flow's own |
 | `flow/` | the layout scripts, one per stage, and the leaf balancing that the tree stage sources |
+| `eco/` | release 1.2's change on release 1.1's routed database and its netlist tests |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, limits and bump map |
+| `signoff/` | sign-off configurations of releases 1.1 (`fru.toml`) and 1.2 (`fru_eco.toml`), their shared settings, the limits and the bump map |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, design review, integration notes, test-mode notes and release notes |
