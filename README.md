@@ -148,7 +148,7 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 - A full sign-off run takes about two hours on this machine with six jobs (run s10: 1 hour 56 minutes), most of it in
   twelve timing sessions, DRC on the sampled windows and four constraint audits. Its main process takes up to 19
   GB, so nothing else of size may run beside it: run s9a was killed for want of memory beside a CI dry run.
-- CI passed on clean clones of commits b6b5f1b, 06e9f91 and f0af038 before release 1.2. A dry run of `scripts/ci.sh` with an empty HOME on commit fa49cb2 passed 6 of 7 steps; the model tests failed there only because the freshly started machine had no pytest, which `.ci/run` installs, and passed 25 of 25 once it was installed.
+- CI passed on clean clones of commits b6b5f1b, 06e9f91 and f0af038 before release 1.2. A dry run of `scripts/ci.sh` with an empty HOME on commit fa49cb2 passed 6 of 7 steps; the model tests failed there only because the freshly started machine had no pytest, which `.ci/run` installs, and passed 25 of 25 once it was installed. A second dry run on commit 8f37603, the layout commit of release 1.2, passed 7 of 7 in about 20 minutes on four cores. Later commits change records and documents only.
 
 ## Using the repository
 
