@@ -82,10 +82,9 @@ Hold each low for at least three rising edges of its clock. ``tap_trst_n`` is as
 chip's power-on reset, together with any TRST pin, so that the TAP starts in Test-Logic-Reset with TCK stopped.
 Otherwise the instruction register can wake up as INTEST or MBIST_START and keep the block isolated.
 
-Assert ``rst_n`` alone only when every egress credit is back, which STATUS.CREDITS equal to CTRL.CREDIT_INIT and
-STATUS.STAGE_COUNT at 0 show. Otherwise reset the router's port at the same time. The reason is that the credit
-count restarts at CREDIT_INIT, and credits returned during the reset are ignored. The interface lists what each
-reset alone does (section *Resets*), including that a core reset drops every flit in flight.
+Assert ``rst_n`` alone only under the condition that the interface gives (section *Resets*), or reset the
+router's port at the same time, since the credit count restarts at CREDIT_INIT. The same section lists what each
+reset alone does, including that a core reset drops every flit in flight.
 
 A reset of the register port alone returns CTRL to its reset value without touching the running core. Write
 CREDIT_INIT again before the next core reset if it differs from 8.

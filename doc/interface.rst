@@ -468,8 +468,11 @@ access is a 32-bit word access.
 * A read of an address outside the map returns 0 with SLVERR. A write there is ignored and answers SLVERR.
 * A write to a read-only register is ignored and answers OKAY.
 * Registers marked *core* hold core state. While the core is in reset, a read of one returns 0 with SLVERR.
-  A read whose address is taken in the cycle in which the core enters or leaves reset can answer either way.
-* A CTRL write that sets CLEAR while the core is in reset is ignored as a whole and answers SLVERR.
+  A read whose address is taken at the first ``s_axi_aclk`` edge after ``rst_n`` falls or rises can answer
+  either way.
+* A CTRL write that sets CLEAR while the core is in reset is ignored as a whole and answers SLVERR. The core's
+  reset is judged when the block carries the write out, which is once both its address and its data have been
+  taken and the response to the previous write has been taken. That can be long after both handshakes.
 * In CTRL, ``s_axi_wstrb[0]`` enables the write of CREDIT_INIT and ``s_axi_wstrb[1]`` the write of CLEAR.
 
 Register map
@@ -621,11 +624,11 @@ STATUS
      - An end-of-step flit was taken and the drain has not finished.
    * - 2
      - DRAINING
-     - Drain passes are running.
+     - The drain has started and has not finished.
    * - 3
      - IDLE
      - Nothing taken since the last drain finished or since reset, the staging queue is empty and the egress
-       holds no flit.
+       holds no flit. Not specified while INIT_BUSY is 1.
    * - 4
      - ISOLATED
      - The block is isolated.
@@ -648,8 +651,9 @@ STATUS
      -
      - Read as 0.
 
-Because the register port is itself isolated while the block is isolated, ISOLATED and BIST_RUNNING read 0 in
-every read that completes. They are there for the TAP status and for simulation.
+The register port is itself closed while the block is isolated, so ISOLATED and BIST_RUNNING can read 1 only
+in a read whose address is taken as an isolation begins, before the port has closed. They are there for the TAP
+status and for simulation.
 
 ERROR
 -----
@@ -723,7 +727,8 @@ leaves Update-IR.
    * - 1000
      - MBIST_START
      - bypass, 1 bit
-     - Each Update-IR that loads it makes one BIST start request. Isolates the block while it is selected.
+     - Each Update-IR that loads it makes one BIST start request. A TAP reset within one ``clk`` cycle of that
+       Update-IR can withdraw the request; a later one does not. Isolates the block while it is selected.
    * - 1001
      - MBIST_STATUS
      - status, 16 bits
@@ -817,10 +822,11 @@ The block is isolated while any of these holds:
      - Not affected.
 
 Isolation that the TAP selects takes effect at all ports within ten ``clk`` cycles of the change of the
-instruction, and ends as quickly after the instruction changes again. The core goes on working inside, and a
-response that the register port owes is given after the isolation ends. The egress stops launching flits before
-its outputs are gated, and each flit that it launches is seen at the port. When the isolation ends, the block
-continues where it stopped, and no update, record or credit is lost or repeated.
+instruction, and ends as quickly after the instruction changes again. A BIST run isolates the ports within ten
+``clk`` cycles of its start. The core goes on working inside, and a response that the register port owes is given
+after the isolation ends. The egress stops launching flits before its outputs are gated, and each flit that it
+launches is seen at the port. When the isolation ends, the block continues where it stopped, and no update,
+record or credit is lost or repeated.
 
 ``scan_mode`` gates the ports at once, without that early stop, so a flit in launch can be cut. Raise it only
 while the block is out of traffic.
@@ -830,11 +836,12 @@ Resets
 ======
 
 ``rst_n`` and ``s_axi_aresetn`` are synchronized inside the block, both when they fall and when they rise. If
-the port falls at least a setup time before a rising edge of its domain clock, the domain is in reset from the
-next rising edge, and the domain's handshake outputs are low from the edge after that at the latest. Release
-works the same way. Keep the port low for at least three rising edges of its clock, with the clock running.
-While ``scan_mode`` is high, the domain reset follows its port directly. ``tap_trst_n`` resets the TAP
-asynchronously, with or without ``tap_tck``.
+the port falls at least a setup time before rising edge n of its domain clock, the domain is in reset from edge
+n+1, and its handshake outputs are low from that edge (``ingress_ready`` for ``rst_n``, the readies and valids
+of the register port for ``s_axi_aresetn``). ``egress_valid`` is low from edge n+2, one edge later, so that a
+flit launched at edge n+1 is still sent whole. Release is synchronized in the same way. Keep the port low for
+at least three rising edges of its clock, with the clock running. While ``scan_mode`` is high, the domain reset
+follows its port directly. ``tap_trst_n`` resets the TAP asynchronously, with or without ``tap_tck``.
 
 .. list-table::
    :header-rows: 1
@@ -847,8 +854,8 @@ asynchronously, with or without ``tap_tck``.
    * - ``rst_n``
      - Every register of the core: lanes, queues, banks, drain, staging queue, egress, counters, status and
        BIST results. Every update, sum and flit in the block is lost.
-     - ``ingress_ready`` and ``egress_valid`` are low. The credits are loaded from CTRL.CREDIT_INIT, and
-       returned credits are ignored. Reads of core registers answer SLVERR. The TAP works.
+     - ``ingress_ready`` is low, and ``egress_valid`` from one edge later. The credits are loaded from
+       CTRL.CREDIT_INIT, and returned credits are ignored. Reads of core registers answer SLVERR. The TAP works.
      - The banks are initialized in 256 cycles (INIT_BUSY), then ``ingress_ready`` rises.
    * - ``s_axi_aresetn``
      - The register port and CTRL. A transaction in progress is dropped without a response.
@@ -861,8 +868,10 @@ asynchronously, with or without ``tap_tck``.
 
 A core reset drops every flit that was taken before it, including one taken at the edge on which
 ``ingress_ready`` goes low. Treat a core reset as dropping everything in flight. Because the credits restart
-at CREDIT_INIT, assert ``rst_n`` alone only when every credit has come back (STATUS.CREDITS equals CREDIT_INIT
-and STATUS.STAGE_COUNT is 0), or reset the router's port together with it. After ``s_axi_aresetn`` alone, treat
+at CREDIT_INIT, assert ``rst_n`` alone only after a STATUS read that shows IDLE at 1 and CREDITS equal to
+CTRL.CREDIT_INIT, with no end-of-step flit sent to the block since that read. Otherwise reset the router's port
+together with it. Credits equal to CREDIT_INIT alone are not enough, since they also show in a drain between
+two passes and while the egress holds the last flit of the staging queue. After ``s_axi_aresetn`` alone, treat
 a transaction in progress as lost.
 
 

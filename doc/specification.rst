@@ -212,16 +212,26 @@ plain queues fall short of 3.4 updates per cycle whatever their depth. Four meas
 The sustained workload is fixed before any throughput is measured, and is not changed to meet the target. It
 is the update stream that one central node (node 292) receives for a 23,558-atom system in a 62.2 Å periodic
 cube (the size of the common DHFR benchmark), spread over the 8x8x8 machine with a 9 Å cutoff and the midpoint
-method. Each pair gives one update to each of its two atoms, with force components below 2\ :sup:`20` in size, so
-no sum saturates. The updates arrive in random order, four per flit, and a flit is offered every cycle. This
-gives 14,270 updates to 332 atoms of 27 home nodes. A second run at about 1,100 atoms (a system of a twelfth
-of that density in a 360 Å cube) is reported and is not a target.
+method. The atoms are placed uniformly at random in the cube. An atom's home node is the node box that holds it
+(x + 8y + 64z), and its local ID numbers the atoms of that node in the order of their index, so its ID is the
+home node times 2\ :sup:`15` plus the local ID. Each pair gives one update to each of its two atoms, with force
+components below 2\ :sup:`20` in size, so no sum saturates. The updates arrive in random order, four per flit,
+and a flit is offered every cycle. This gives 14,270 updates to 332 atoms of 27 home nodes.
+
+The workload is ``tests/cases/workload_dhfr.hex``, and the reference model's sums are in
+``tests/cases/workload_dhfr_expected.hex``. Both come from
+``python3 model/workload.py --system dhfr --node 292 --seed 2024 --flits FILE --expected FILE``, which draws the
+positions from the seed, the forces from the seed plus 1 and the order from the seed plus 2, with NumPy's
+default generator. After a comment line that names the command, each line of the workload is one ingress flit
+as 128 hex digits, bit 511 first, and the last flit carries the end-of-step bit. A second run at about 1,100
+atoms (``--system dilute``, a system of a twelfth of that density in a 360 Å cube, in
+``tests/cases/workload_dilute.hex``) is reported and is not a target.
 
 The figure is the accepted updates divided by the clock cycles from the edge that accepts the first flit to the
 edge that accepts the end-of-step flit, both counted. A flit taken at each edge thus gives 4.0. The drain is not
 in it and is reported beside it. The reference model's queue model predicts 3.77 updates per cycle at these
-depths (3.67 with a window of 6, 3.40 with 4, and 2.50 with one-entry queues). That is a prediction, and the
-figure is not yet measured on the RTL.
+depths (3.67 with a window of 6, 3.40 with 4, and 2.50 with one-entry queues). That is a prediction. The
+testbench's figure is in the README.
 
 
 Latency
@@ -331,9 +341,10 @@ Resets
 Each clock has its own active-low reset: ``rst_n``, ``s_axi_aresetn`` and ``tap_trst_n``. ``rst_n`` and
 ``s_axi_aresetn`` each pass through ``fru_reset_sync``, two flops that sample the raw port as data and
 synchronize both the assertion and the release. Its output is the domain's active-high synchronous reset, and
-all registers of the domain reset from it. The handshake outputs of a domain (``ingress_ready``, and the AXI
-readies and valids) are register outputs held low while that reset is high. A port therefore closes on the clock
-edge at which its logic enters reset.
+all registers of the domain reset from it. ``ingress_ready`` and the AXI readies and valids are gated by that
+reset, so these ports close on the clock edge at which their logic enters reset. ``egress_valid`` comes straight
+from its register, for the east edge's output budget, and falls one edge later, so a flit launched at the edge
+that enters reset is still sent whole.
 
 An asynchronous assertion was rejected. It can drop ``ingress_ready`` inside the sender's setup window, so that
 some of the sender's flops see a transfer and others do not. It would also change core status while the live
