@@ -83,7 +83,10 @@
       "+test=packing_credits",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=workload_dilute"
+      "+test=workload_dilute",
+      "+test=axi_unaligned",
+      "+test=accepted_at_port",
+      "+test=saturation_link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2923,6 +2923,481 @@ module fru_tb;
       read_expect(REG_ACCEPTED, 32'hFFFF_FFFF, 32'(accepted_updates), "ACCEPTED after random steps");
     endtask
 
+    task automatic run_axi_unaligned();
+      logic [31:0] data;
+      logic [31:0] aligned_data;
+      logic [31:0] control;
+      logic [31:0] steps;
+      logic [1:0] response;
+      logic [1:0] aligned_response;
+      logic [11:0] address;
+      logic [11:0] outside [8];
+      logic [23:0] first;
+      logic [23:0] second;
+      int reads;
+      int mismatches;
+      power_on();
+
+      // Send and drain two updates
+      first = atom_at(12, 2, 77, 0);
+      second = atom_at(12, 2, 77, 1);
+      queue_update(first, 32'd1, 32'd2, 32'd3);
+      queue_slots(1'b0, 0);
+      queue_update(second, 32'd4, 32'd5, 32'd6);
+      queue_slots(1'b0, 40);
+      queue_end_step(40);
+      run_step(5000, "two updates");
+      check_credits_home("two updates");
+      read_expect(REG_ACCEPTED, 32'hFFFF_FFFF, 32'd2, "ACCEPTED after two updates");
+
+      // Read ACCEPTED at 011
+      axi_read(12'h011, data, response);
+      note($sformatf("read of 011 answers %08h, response %0d", data, response));
+      check(response === RESP_OKAY && data === 32'd2,
+            $sformatf("read of 011 (ACCEPTED, bits 1:0 at 01) answered %08h with response %0d, expected 00000002 OKAY",
+                      data, response));
+
+      // Sweep unaligned reads
+      // The block is idle and every credit is home, so each register holds still between the reads of a word.
+      reads = 0;
+      mismatches = 0;
+      for (int word = 0; word < 32; word++) begin
+        axi_read(12'(4 * word), aligned_data, aligned_response);
+        for (int low = 1; low < 4; low++) begin
+          address = 12'(4 * word + low);
+          axi_read(address, data, response);
+          reads++;
+          if (response !== aligned_response || data !== aligned_data) begin
+            mismatches++;
+            if (mismatches <= 3) begin
+              error($sformatf("read of %03h answered %08h with response %0d, the aligned read of %03h %08h with %0d",
+                              address, data, response, 12'(4 * word), aligned_data, aligned_response));
+            end
+          end
+        end
+      end
+      note($sformatf("%0d of %0d unaligned reads inside the map answer as the aligned read", reads - mismatches,
+                     reads));
+      check(mismatches == 0, $sformatf("%0d of %0d unaligned reads inside the map answered unlike the aligned read",
+                                       mismatches, reads));
+
+      // Access outside the map
+      outside = '{12'h080, 12'h084, 12'h0FC, 12'h100, 12'h3A8, 12'h7F0, 12'h800, 12'hFFC};
+      for (int i = 0; i < 8; i++) begin
+        for (int low = 0; low < 4; low++) begin
+          address = outside[i] | 12'(low);
+          axi_read(address, data, response);
+          check(response === RESP_SLVERR && data === 32'h0,
+                $sformatf("read of %03h outside the map answered %08h with response %0d, expected SLVERR", address,
+                          data, response));
+        end
+      end
+      axi_write(12'h081, 32'h0000_0001, 4'hF, response);
+      check(response === RESP_SLVERR, $sformatf("write of 081 outside the map answered %0d, expected SLVERR",
+                                                response));
+      axi_write(12'h0FF, 32'h0000_0001, 4'hF, response);
+      check(response === RESP_SLVERR, $sformatf("write of 0FF outside the map answered %0d, expected SLVERR",
+                                                response));
+      read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0008, "CTRL after unaligned writes outside the map");
+      note("addresses outside the map answer SLVERR with every pattern of bits 1:0");
+
+      // Write CREDIT_INIT at 005
+      axi_write(12'h005, 32'h0000_0003, 4'h1, response);
+      read_reg(REG_CTRL, control);
+      note($sformatf("write of 005 answers %0d, CTRL reads %08h", response, control));
+      check(response === RESP_OKAY && control === 32'h0000_0003,
+            $sformatf("write of 005 (CTRL, bits 1:0 at 01): response %0d, CTRL %08h, expected OKAY, 00000003",
+                      response, control));
+
+      // Write at 006 and 007
+      axi_write(12'h006, 32'h0000_0015, 4'h1, response);
+      read_reg(REG_CTRL, control);
+      check(response === RESP_OKAY && control === 32'h0000_0015,
+            $sformatf("write of 006 with CREDIT_INIT 21 answered %0d and CTRL reads %08h, expected OKAY and 00000015",
+                      response, control));
+      axi_write(12'h007, 32'h0000_002A, 4'h1, response);
+      read_reg(REG_CTRL, control);
+      check(response === RESP_OKAY && control === 32'h0000_002A,
+            $sformatf("write of 007 with CREDIT_INIT 42 answered %0d and CTRL reads %08h, expected OKAY and 0000002A",
+                      response, control));
+
+      // Restore CTRL
+      write_reg(REG_CTRL, 32'h0000_0008);
+      read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0008, "CTRL restored");
+
+      // Write ACCEPTED at 013
+      axi_write(12'h013, 32'h0000_0055, 4'hF, response);
+      read_reg(REG_ACCEPTED, data);
+      check(response === RESP_OKAY && data === 32'd2,
+            $sformatf("write of 013 (read-only ACCEPTED): response %0d, ACCEPTED %08h, expected OKAY, 00000002",
+                      response, data));
+
+      // Store the CLEAR byte at 005
+      axi_write(12'h005, 32'h0000_0100, 4'h2, response);
+      note($sformatf("byte store of CLEAR to 005 answers %0d", response));
+      check(response === RESP_OKAY, $sformatf("byte store of CLEAR to 005 answered %0d, expected OKAY", response));
+      read_reg(REG_ACCEPTED, data);
+      read_reg(REG_STEPS, steps);
+      read_reg(REG_CTRL, control);
+      note($sformatf("after it ACCEPTED reads %0d, STEPS %0d, CTRL %08h", data, steps, control));
+      check(data === 32'h0 && steps === 32'h0,
+            $sformatf("byte store of CLEAR to 005 left ACCEPTED at %0d and STEPS at %0d, expected 0 and 0", data,
+                      steps));
+      check(control === 32'h0000_0008, $sformatf("CTRL reads %08h after a byte store of CLEAR, expected 00000008",
+                                                 control));
+
+      // Clear model and block
+      clear_counters();
+      read_expect(REG_ACCEPTED, 32'hFFFF_FFFF, 32'h0, "ACCEPTED after CLEAR");
+      read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0008, "CTRL at the end");
+    endtask
+
+    task automatic run_accepted_at_port();
+      logic [23:0] chain [60];
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [11:0] address;
+      logic [511:0] sampled;
+      bit watching;
+      bit recording;
+      bit taken;
+      bit address_taken;
+      bit monitor_fault;
+      longint address_count;
+      longint port_slots;
+      longint port_reserved;
+      longint flit_edge [$];
+      longint flit_slots [$];
+      longint read_edge [$];
+      longint read_slots [$];
+      longint read_reserved [$];
+      longint edge_taken;
+      longint expected;
+      bit expected_reserved;
+      longint lag;
+      longint largest_lag;
+      longint slots_at_clear;
+      longint reserved_at_clear;
+      int flits_at_clear;
+      longint start_cycle;
+      int reads;
+      int mismatches;
+      int update;
+      bit lagging;
+      bit read_accepted;
+      power_on();
+
+      // Name the chain atoms
+      for (int i = 0; i < 60; i++) begin
+        chain[i] = atom_at(40 + i % 3, 2, 17, i / 3);
+      end
+      watching = 1'b1;
+      recording = 1'b1;
+      monitor_fault = 1'b0;
+      port_slots = 0;
+      port_reserved = 0;
+      slots_at_clear = 0;
+      reserved_at_clear = 0;
+      fork
+
+        // Watch ingress and read addresses
+        // Values are sampled at the clk edge and booked at the falling edge after it, where cycle names that edge.
+        begin
+          address_count = ar_count;
+          while (watching) begin
+            @(posedge clk);
+            taken = rst_n && ingress_valid && ingress_ready;
+            sampled = ingress_data;
+            address_taken = s_axi_aresetn && s_axi_aclk && s_axi_arvalid && s_axi_arready;
+            @(negedge clk);
+            if (taken) begin
+              for (int k = 0; k < 4; k++) begin
+                if (sampled[121 * k + 120]) begin
+                  if (sampled[121 * k + 96 +: 24] == EMPTY_ID) begin
+                    port_reserved++;
+                  end else begin
+                    port_slots++;
+                  end
+                end
+              end
+              flit_edge.push_back(cycle);
+              flit_slots.push_back(port_slots);
+            end
+            if (address_taken && recording) begin
+              read_edge.push_back(cycle);
+              read_slots.push_back(port_slots);
+              read_reserved.push_back(port_reserved);
+            end
+            if (!monitor_fault && ((ar_count != address_count) != address_taken ||
+                                   accepted_updates != port_slots - slots_at_clear)) begin
+              monitor_fault = 1'b1;
+              error($sformatf("bench: port watch (%0d slots, read address %0d) disagrees with the monitors (%0d, %0d)",
+                              port_slots - slots_at_clear, address_taken, accepted_updates, ar_count - address_count));
+            end
+            address_count = ar_count;
+          end
+        end
+
+        begin
+          // Queue one atom a flit
+          for (int i = 0; i < 60; i++) begin
+            queue_update(chain[i], small_force(), small_force(), small_force());
+            queue_slots(1'b0, 0);
+          end
+
+          // Queue updates with reserved IDs
+          update = 0;
+          for (int f = 0; f < 40; f++) begin
+            for (int k = 0; k < 4; k++) begin
+              if (k == f % 4) begin
+                pending_slots.push_back(make_slot(EMPTY_ID, small_force(), small_force(), small_force()));
+              end else begin
+                pending_slots.push_back(make_slot(chain[40 + update % 20], small_force(), small_force(),
+                                                  small_force()));
+                update++;
+              end
+            end
+            queue_slots(1'b0, 0);
+          end
+          note("100 flits queued, one a cycle: 60 of one atom each, 40 of three updates and a reserved ID");
+
+          // Read ACCEPTED and ERROR alternately
+          start_cycle = cycle;
+          reads = 0;
+          mismatches = 0;
+          largest_lag = 0;
+          lagging = 1'b0;
+          read_accepted = 1'b1;
+          while (!lagging && !(flit_edge.size() >= 100 && cycle - flit_edge[$] >= 20)) begin
+            address = read_accepted ? REG_ACCEPTED : REG_ERROR;
+            axi_read(address, data, response);
+            if (read_edge.size() == 0) begin
+              error("bench: a read completed without a read address seen at the port");
+              break;
+            end
+            edge_taken = read_edge.pop_front();
+            expected = read_slots.pop_front();
+            expected_reserved = read_reserved.pop_front() > 0;
+            reads++;
+
+            // Check against the port
+            if (read_accepted) begin
+              lag = 0;
+              if (longint'(data) < expected) begin
+                for (int i = 0; i < flit_slots.size(); i++) begin
+                  if (flit_slots[i] > longint'(data)) begin
+                    lag = edge_taken - flit_edge[i];
+                    break;
+                  end
+                end
+              end
+              if (lag > largest_lag) begin
+                largest_lag = lag;
+              end
+              if (response !== RESP_OKAY || longint'(data) != expected) begin
+                mismatches++;
+                if (mismatches <= 3) begin
+                  error($sformatf("ACCEPTED read, address at edge %0d: %0d (response %0d), port %0d, lag %0d",
+                                  edge_taken, data, response, expected, lag));
+                end
+              end
+              if (lag >= 20) begin
+                lagging = 1'b1;
+                note($sformatf("ACCEPTED read at edge %0d shows %0d of %0d slots, lagging %0d cycles", edge_taken,
+                               data, expected, lag));
+              end
+            end else begin
+              if (response !== RESP_OKAY || data[16] !== expected_reserved) begin
+                mismatches++;
+                if (mismatches <= 3) begin
+                  error($sformatf("ERROR read, address at edge %0d: RESERVED_ID %0d (response %0d), the port gives %0d",
+                                  edge_taken, data[16], response, expected_reserved));
+                end
+              end
+            end
+            if (reads % 100 == 0) begin
+              note($sformatf("%0d reads, %0d flits taken, %0d slots, %0d reserved, largest lag %0d cycles", reads,
+                             flit_edge.size(), port_slots, port_reserved, largest_lag));
+            end
+            if (cycle - start_cycle > 100000) begin
+              error($sformatf("the port took only %0d of 100 flits in %0d cycles", flit_edge.size(),
+                              cycle - start_cycle));
+              break;
+            end
+            read_accepted = !read_accepted;
+          end
+          recording = 1'b0;
+
+          // Report the reads
+          note($sformatf("%0d reads checked against the port, %0d disagreed, largest lag %0d cycles", reads,
+                         mismatches, largest_lag));
+          check(mismatches == 0, $sformatf("%0d of %0d reads disagreed with the port, largest lag %0d cycles",
+                                           mismatches, reads, largest_lag));
+
+          // Stop offering flits
+          if (lagging) begin
+            tx_flush = 1'b1;
+            wait_cycles(2);
+            note($sformatf("flits no longer offered, %0d of 100 taken", flit_edge.size()));
+          end else begin
+            note("all 100 flits taken, 20 cycles passed");
+          end
+
+          // Clear the counters
+          axi_write(REG_CTRL, 32'h0000_0108, 4'h3, response);
+          slots_at_clear = port_slots;
+          reserved_at_clear = port_reserved;
+          flits_at_clear = flit_edge.size();
+          accepted_updates = 0;
+          expect_okay(REG_CTRL, response);
+          note($sformatf("CLEAR written after %0d slots and %0d reserved IDs were taken", port_slots, port_reserved));
+
+          // Read counters after CLEAR
+          axi_read(REG_ACCEPTED, data, response);
+          note($sformatf("ACCEPTED reads %0d after the CLEAR", data));
+          check(response === RESP_OKAY && data === 32'h0,
+                $sformatf("ACCEPTED reads %0d (response %0d) right after the CLEAR, with no flit taken since",
+                          data, response));
+          axi_read(REG_ERROR, data, response);
+          check(response === RESP_OKAY && data[16] === 1'b0,
+                $sformatf("ERROR.RESERVED_ID reads %0d (response %0d) right after the CLEAR, with no flit taken since",
+                          data[16], response));
+
+          // End and drain the step
+          queue_end_step(0);
+          run_step(60000, "accepted at the port");
+          check(port_slots == slots_at_clear && port_reserved == reserved_at_clear &&
+                flit_edge.size() == flits_at_clear + 1,
+                $sformatf("bench: %0d flits taken after the CLEAR, expected the end-of-step flit alone",
+                          flit_edge.size() - flits_at_clear));
+
+          // Read counters after the drain
+          axi_read(REG_ACCEPTED, data, response);
+          note($sformatf("ACCEPTED reads %0d after the drain", data));
+          check(response === RESP_OKAY && data === 32'h0,
+                $sformatf("ACCEPTED reads %0d (response %0d) after the drain, expected 0: no slot taken since CLEAR",
+                          data, response));
+          axi_read(REG_ERROR, data, response);
+          note($sformatf("ERROR reads %08h after the drain", data));
+          check(response === RESP_OKAY && data[16] === 1'b0,
+                $sformatf("ERROR.RESERVED_ID reads %0d (response %0d) after the drain, expected 0",
+                          data[16], response));
+          check_credits_home("accepted at the port");
+          watching = 1'b0;
+        end
+      join
+    endtask
+
+    task automatic run_saturation_link();
+      logic [23:0] primary;
+      logic [23:0] linked;
+      logic [23:0] chained;
+      logic [23:0] target;
+      logic [31:0] force_x;
+      logic [31:0] force_y;
+      logic [31:0] force_z;
+      logic [31:0] value;
+      string what;
+      bit hop;
+      power_on();
+
+      // Name atoms of one entry
+      primary = atom_at(0, 5, 0, 0);
+      linked = atom_at(0, 5, 0, 1);
+      chained = atom_at(0, 5, 0, 2);
+      check(primary == 24'h000005 && linked == 24'h000605 && bank_of(chained) == 5 && index_of(chained) == 0,
+            $sformatf("bench: atoms %06h %06h %06h are not on bank 5, index 0", primary, linked, chained));
+
+      // Fix the update order
+      // Each returned sum must then equal the model exactly.
+      ordered_mode = 1'b1;
+      for (int round = 0; round < 7; round++) begin
+        force_x = 32'd1;
+        force_y = 32'd2;
+        force_z = 32'd3;
+        hop = 1'b0;
+        target = linked;
+        case (round)
+          0: begin
+            force_x = CLAMP_POS;
+            force_y = 32'd1;
+            force_z = 32'd2;
+            what = "new overflow entry, x 7FFFFFFF";
+          end
+          1: begin
+            force_y = CLAMP_NEG;
+            what = "new overflow entry, y 80000000";
+          end
+          2: begin
+            force_z = CLAMP_NEG;
+            what = "new overflow entry, z 80000000";
+          end
+          3: begin
+            force_x = CLAMP_POS;
+            force_z = CLAMP_NEG;
+            what = "new overflow entry, x 7FFFFFFF and z 80000000";
+          end
+          4: begin
+            force_x = CLAMP_NEG;
+            hop = 1'b1;
+            target = chained;
+            what = "chain hop, then a new overflow entry, x 80000000";
+          end
+          5: begin
+            force_y = CLAMP_POS;
+            hop = 1'b1;
+            target = chained;
+            what = "chain hop, then a new overflow entry, y 7FFFFFFF";
+          end
+          default: begin
+            force_x = CLAMP_POS;
+            target = primary;
+            what = "empty primary entry, x 7FFFFFFF";
+          end
+        endcase
+
+        // Hold the primary entry
+        if (target != primary) begin
+          queue_update(primary, 32'd5, 32'd6, 32'd7);
+          queue_slots(1'b0, 0);
+        end
+
+        // Link the second atom
+        if (hop) begin
+          queue_update(linked, 32'd8, 32'd9, 32'd10);
+          queue_slots(1'b0, 30);
+        end
+
+        // Send the clamp first
+        queue_update(target, force_x, force_y, force_z);
+        queue_slots(1'b0, 30);
+        queue_end_step(30);
+        note($sformatf("step %0d: atom %06h, %s, sums checked in order", round, target, what));
+        run_step(5000, what);
+
+        // Read flag and counter
+        read_reg(REG_ERROR, value);
+        note($sformatf("ERROR reads %08h", value));
+        check(value === 32'h0000_2000, $sformatf("%s: ERROR reads %08h, expected 00002000 (SATURATED[5] alone)", what,
+                                                 value));
+        read_reg(REG_SATURATIONS + 12'(4 * 5), value);
+        note($sformatf("SATURATIONS[5] reads %0d", value));
+        check(value === 32'd1, $sformatf("%s: SATURATIONS[5] reads %0d, expected 1", what, value));
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (b != 5) begin
+            read_expect(REG_SATURATIONS + 12'(4 * b), 32'hFFFF_FFFF, 32'h0, $sformatf("%s: SATURATIONS[%0d]", what, b));
+          end
+        end
+
+        // Clear between steps
+        clear_counters();
+        read_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after CLEAR");
+        read_expect(REG_SATURATIONS + 12'(4 * 5), 32'hFFFF_FFFF, 32'h0, "SATURATIONS[5] after CLEAR");
+      end
+      ordered_mode = 1'b0;
+      check_credits_home("saturation on a link");
+    endtask
+
   endclass
 
   // Main sequence
@@ -2970,6 +3445,9 @@ module fru_tb;
       "packing_credits": runs.run_packing_credits();
       "axi": runs.run_axi();
       "random": runs.run_random();
+      "axi_unaligned": runs.run_axi_unaligned();
+      "accepted_at_port": runs.run_accepted_at_port();
+      "saturation_link": runs.run_saturation_link();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(50);

@@ -21,6 +21,9 @@ runs=(
   "+test=axi"
   "+test=random +seed=1"
   "+test=workload_dilute"
+  "+test=axi_unaligned"
+  "+test=accepted_at_port"
+  "+test=saturation_link"
 )
 
 # List the runs, one plusargs entry a line
