@@ -519,7 +519,8 @@ The last column says whether CTRL.CLEAR sets the register to zero.
      - ACCEPTED
      - RO core
      - 0
-     - Slots with valid 1 taken at the ingress, reserved IDs excluded.
+     - Slots with valid 1 taken at the ingress, reserved IDs excluded. A read counts every flit taken at or
+       before the ``clk`` edge that takes its address, and none taken later.
      - yes
    * - 0x014
      - STEPS
@@ -673,7 +674,8 @@ ERROR
      - Bit 8+b: bank b had a saturation event.
    * - 16
      - RESERVED_ID
-     - A valid slot with ID ``0xFFFFFF`` was taken.
+     - A valid slot with ID ``0xFFFFFF`` was taken. A read shows every flit taken at or before the ``clk`` edge
+       that takes its address, and none taken later.
    * - others
      -
      - Read as 0.

@@ -353,6 +353,8 @@ module fru
     .out_data          (flit_data),
     .step_end_accepted (step_end),
     .flit_accepted     (flit_accepted),
+    .accepted_count    (accepted_count),
+    .reserved_id       (reserved_id),
     .empty             (ingress_empty)
   );
 
@@ -367,8 +369,6 @@ module fru
     .lane_slot      (lane_slot),
     .lane_bank      (lane_bank),
     .lane_index     (lane_index),
-    .reserved_id    (reserved_id),
-    .accepted_count (accepted_count),
     .empty          (fanout_empty)
   );
 

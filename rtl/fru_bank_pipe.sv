@@ -110,6 +110,7 @@ module fru_bank_pipe
   logic [RECORD_W-1:0] a_out;
   logic [SUMS_W-1:0]   add_sums;
   logic [2:0]          add_event;
+  logic [2:0]          link_event;
   logic                side_write;
   logic                drain_read;
   logic                bypass_read;
@@ -132,6 +133,9 @@ module fru_bank_pipe
     assign addend = a_force[component*FORCE_W +: FORCE_W];
     assign add_sums[component*FORCE_W +: FORCE_W] = sat_add(stored, addend);
     assign add_event[component] = sat_event(stored, addend);
+
+    // Judge a linked update as the add of zero and its operand, as the overflow write takes it unchanged
+    assign link_event[component] = sat_event('0, addend);
   end
 
   // Outcome of the add stage
@@ -428,7 +432,7 @@ module fru_bank_pipe
       alloc_valid <= a_valid & ~a_drain & ((a_empty & ~a_hit) | a_link);
       collision <= a_valid & ~a_drain & a_primary & a_other;
       drop <= a_drop;
-      saturation_event <= a_valid & ~a_drain & a_claim & (|add_event);
+      saturation_event <= (a_valid & ~a_drain & a_claim & (|add_event)) | (a_link & (|link_event));
     end
   end
 

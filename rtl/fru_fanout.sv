@@ -13,8 +13,6 @@ module fru_fanout
   output logic [NUM_LANES-1:0][SLOT_W-1:0]     lane_slot,
   output logic [NUM_LANES-1:0][BANK_W-1:0]     lane_bank,
   output logic [NUM_LANES-1:0][INDEX_W-1:0]    lane_index,
-  output logic                                 reserved_id,
-  output logic [2:0]                           accepted_count,
   output logic                                 empty
 );
 
@@ -28,7 +26,6 @@ module fru_fanout
   logic [NUM_LANES-1:0][ENTRY_W-1:0] entry_in;
   logic [NUM_LANES-1:0][ENTRY_W-1:0] entry_out;
   logic                              accept;
-  logic [2:0]                        needed_count;
 
   // Classify slots and hash their IDs
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_slot
@@ -92,24 +89,6 @@ module fru_fanout
     assign lane_slot[lane] = {1'b1, entry_out[lane][SLOT_W-2:0]};
     assign lane_bank[lane] = entry_out[lane][SLOT_W-1 +: BANK_W];
     assign lane_index[lane] = entry_out[lane][SLOT_W-1+BANK_W +: INDEX_W];
-  end
-
-  // Count accepted updates
-  always_comb begin
-    needed_count = '0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      needed_count = needed_count + {2'b00, slot_needed[lane]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accepted_count <= '0;
-      reserved_id <= 1'b0;
-    end else begin
-      accepted_count <= accept ? needed_count : 3'd0;
-      reserved_id <= accept & |slot_reserved;
-    end
   end
 
   assign empty = ~|lane_valid;

@@ -18,6 +18,8 @@ module fru_ingress
   output logic [NUM_LANES*SLOT_W-1:0] out_data,
   output logic                        step_end_accepted,
   output logic                        flit_accepted,
+  output logic [2:0]                  accepted_count,
+  output logic                        reserved_id,
   output logic                        empty
 );
 
@@ -34,6 +36,9 @@ module fru_ingress
   logic                        pop;
   logic                        step_end;
   logic                        closed_next;
+  logic [NUM_LANES-1:0]        slot_needed;
+  logic [NUM_LANES-1:0]        slot_reserved;
+  logic [2:0]                  needed_count;
 
   // Handshakes; the fan-out reads the head register directly, with no mux in front of its hash
   assign in_ready = ready_q & ~rst;
@@ -65,7 +70,23 @@ module fru_ingress
     end
   end
 
-  // Valid flags, step close and ready
+  // Classify the slots of the flit at the port
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_slot
+    logic [SLOT_W-1:0] slot;
+
+    assign slot = in_data[lane*SLOT_W +: SLOT_W];
+    assign slot_reserved[lane] = slot[SLOT_VALID_BIT] & (slot[SLOT_ID_LSB +: ID_W] == EMPTY_ID);
+    assign slot_needed[lane] = slot[SLOT_VALID_BIT] & ~slot_reserved[lane];
+  end
+
+  always_comb begin
+    needed_count = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      needed_count = needed_count + {2'b00, slot_needed[lane]};
+    end
+  end
+
+  // Valid flags, step close, ready and the counts of the flit taken
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -74,6 +95,8 @@ module fru_ingress
       ready_q <= 1'b0;
       step_end_accepted <= 1'b0;
       flit_accepted <= 1'b0;
+      accepted_count <= '0;
+      reserved_id <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
@@ -81,6 +104,8 @@ module fru_ingress
       ready_q <= open & ~closed_next & ~skid_valid_next;
       step_end_accepted <= step_end;
       flit_accepted <= accept;
+      accepted_count <= accept ? needed_count : 3'd0;
+      reserved_id <= accept & |slot_reserved;
     end
   end
 

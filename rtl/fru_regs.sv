@@ -7,11 +7,12 @@ module fru_regs
   input  logic                             rst,
   input  logic                             isolate,
   input  logic                             scan_mode,
+  // Leave address bits 1:0, reserved data bits and the upper strobes unread, as every access is a word access
+  // and no register has those bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                      s_axi_awaddr,
   input  logic                             s_axi_awvalid,
   output logic                             s_axi_awready,
-  // Leave reserved data bits and the upper strobes unread, as no register has them
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                      s_axi_wdata,
   input  logic [3:0]                       s_axi_wstrb,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -20,7 +21,9 @@ module fru_regs
   output logic [1:0]                       s_axi_bresp,
   output logic                             s_axi_bvalid,
   input  logic                             s_axi_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                      s_axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                             s_axi_arvalid,
   output logic                             s_axi_arready,
   output logic [31:0]                      s_axi_rdata,
@@ -69,7 +72,6 @@ module fru_regs
 
   logic        write_addr_held;
   logic [9:0]  write_addr;
-  logic        write_aligned;
   logic        write_data_held;
   logic        write_clear_bit;
   logic [5:0]  write_credit_init;
@@ -78,7 +80,6 @@ module fru_regs
   logic [1:0]  write_resp;
   logic        read_addr_held;
   logic [9:0]  read_addr;
-  logic        read_aligned;
   logic        read_resp_pending;
   logic [1:0]  read_resp;
   logic [31:0] read_data;
@@ -133,8 +134,8 @@ module fru_regs
   assign read_resp_pending_next = (read_resp_pending && !r_take) || do_read;
 
   // Decode the write
-  assign write_ctrl = write_aligned && write_addr == ADDR_CTRL;
-  assign write_mapped = write_aligned && write_addr < 10'h020;
+  assign write_ctrl = write_addr == ADDR_CTRL;
+  assign write_mapped = write_addr < 10'h020;
   assign write_clear = write_ctrl && write_strobe[1] && write_clear_bit;
 
   always_comb begin
@@ -154,7 +155,7 @@ module fru_regs
   // Decode the read
   assign counter_group = read_addr[4:3];
   assign counter_bank = read_addr[2:0];
-  assign read_mapped = read_aligned && read_addr < 10'h020;
+  assign read_mapped = read_addr < 10'h020;
   assign read_core = read_addr != ADDR_ID && read_addr != ADDR_CTRL;
 
   always_comb begin
@@ -199,16 +200,13 @@ module fru_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       write_addr <= '0;
-      write_aligned <= 1'b0;
       write_clear_bit <= 1'b0;
       write_credit_init <= '0;
       write_strobe <= '0;
       read_addr <= '0;
-      read_aligned <= 1'b0;
     end else begin
       if (aw_take) begin
         write_addr <= s_axi_awaddr[11:2];
-        write_aligned <= s_axi_awaddr[1:0] == 2'b00;
       end
       if (w_take) begin
         write_clear_bit <= s_axi_wdata[8];
@@ -217,7 +215,6 @@ module fru_regs
       end
       if (ar_take) begin
         read_addr <= s_axi_araddr[11:2];
-        read_aligned <= s_axi_araddr[1:0] == 2'b00;
       end
     end
   end
