@@ -10,25 +10,13 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl
 MODES := func shift capture bist
 export BUILD_DIR := $(BUILD)
 
-# Release whose final layout the views, simulations, checks and sign-off read. Release 1.2 is an engineering
-# change on the routed database of release 1.1, which the flow below builds unchanged.
-RELEASE ?= 1.2
-ECO_BUILD := build/fru12
-ifeq ($(RELEASE),1.1)
 FINAL := $(BUILD)
 SIGNOFF_CONFIG := signoff/fru.toml
 SIGNOFF_OUT := build/signoff/full
-else ifeq ($(RELEASE),1.2)
-FINAL := $(ECO_BUILD)
-SIGNOFF_CONFIG := signoff/fru_eco.toml
-SIGNOFF_OUT := build/signoff/eco
-else
-$(error RELEASE is 1.1 or 1.2)
-endif
 
 .PHONY: all synth floorplan scan pdn place timing picture stitch cts route eco eco-timing finish gds final-picture sim-scan sim-bist sim-reset \
   outline-check bumps views views-check handoff handoff-check clock-check signoff ci-flow equiv layout-check ci clean \
-  scan-out-eco scan-out-eco-timing sim-reset-scan-out sim-mode-change hold-count
+  sim-reset-scan-out sim-mode-change hold-count
 .DELETE_ON_ERROR:
 
 all: timing
@@ -109,22 +97,6 @@ $(BUILD)/final/fru.odb: $(BUILD)/eco/fru.odb $(foreach mode,$(MODES),$(BUILD)/ec
 	mkdir -p $(@D)
 	$(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 
-# Release 1.2: each scan output gated by scan_mode, as an engineering change on release 1.1's final database
-scan-out-eco: $(ECO_BUILD)/final/fru.odb
-$(ECO_BUILD)/final/fru.odb $(ECO_BUILD)/final/fru.def $(ECO_BUILD)/final/fru.v $(ECO_BUILD)/final/fru.spef \
-  $(ECO_BUILD)/final/chains.tsv &: $(BUILD)/final/fru.odb eco/scan_out_gate.tcl $(FLOW_COMMON) constraints/flow.sdc
-	mkdir -p $(ECO_BUILD)/final
-	ECO_DIR=$(ECO_BUILD) $(LAYOUT) eco/scan_out_gate.tcl > $(ECO_BUILD)/final/eco.log 2>&1 || \
-	  (tail -20 $(ECO_BUILD)/final/eco.log; exit 1)
-	grep -h '^eco12: .*\(slack\|violations\|removed\|added\|moved\|rerouted\)' $(ECO_BUILD)/final/eco.log | grep -v ': \(removed\|added\|rerouted\) [^0-9]'
-
-# Every mode timed on the change's parasitics at the slow and the fast corner
-scan-out-eco-timing: $(foreach mode,$(MODES),$(ECO_BUILD)/final/timing/$(mode).summary)
-$(ECO_BUILD)/final/timing/%.summary: $(ECO_BUILD)/final/fru.odb flow/timing.tcl flow/parasitics.tcl $(SDC)
-	mkdir -p $(@D)
-	BUILD_DIR=$(ECO_BUILD) MODE=$* STAGE=final $(LAYOUT) flow/timing.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
-	grep -h '^timing' $(@D)/$*.log
-
 # GDS from the final layout and the platform's cell layouts
 gds: $(FINAL)/final/fru.gds
 %/final/fru.gds: %/final/fru.odb scripts/gds_merge.py
@@ -151,16 +123,16 @@ sim-bist:
 sim-reset:
 	tools/sim_netlist.sh reset_x --netlist $(FINAL)/final/fru.v
 
-# Release 1.2's own netlist simulations: the reset simulation with scan_out checked, patched onto a copy of
-# the locked bench, and the change from scan to functional mode
+# Simulations of the scan_out gates: the reset simulation with scan_out checked, patched onto a copy of the
+# locked bench, and the change from scan to functional mode
 SCAN_OUT_BENCHES := build/netsim/scan_out_benches
 sim-reset-scan-out:
 	rm -rf $(SCAN_OUT_BENCHES) && mkdir -p $(SCAN_OUT_BENCHES)
 	cp tests/netlist/reset_x_tb.sv $(SCAN_OUT_BENCHES)/
-	patch -s -d $(SCAN_OUT_BENCHES) -p0 < eco/tests/reset_x_scan_out.patch
+	patch -s -d $(SCAN_OUT_BENCHES) -p0 < tests/scan_out/reset_x_scan_out.patch
 	tools/sim_netlist.sh reset_x --benches $(SCAN_OUT_BENCHES) --netlist $(FINAL)/final/fru.v
 sim-mode-change:
-	tools/sim_netlist.sh mode_change --benches eco/tests --netlist $(FINAL)/final/fru.v --chains $(FINAL)/final/chains.tsv
+	tools/sim_netlist.sh mode_change --benches tests/scan_out --netlist $(FINAL)/final/fru.v --chains $(FINAL)/final/chains.tsv
 
 # Hold buffers of the final netlist by class
 hold-count:
@@ -217,10 +189,9 @@ outline-check:
 	python3 scripts/check_outline.py --def $(BUILD)/place/fru.def --stage place
 	python3 scripts/check_outline.py --def $(FINAL)/final/fru.def --stage final
 
-# Full sign-off run on the release's final layout, with the project's own checks
-# RELEASE=1.1 signs off the routed database of release 1.1 with its own configuration.
+# Full sign-off run on the final layout, with the project's own checks
 signoff: $(FINAL)/final/fru.gds views
-	BUILD_DIR=$(FINAL) RELEASE=$(RELEASE) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff.sh
+	BUILD_DIR=$(FINAL) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff.sh
 
 # Placed timing in every mode
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing/$(mode).summary)

@@ -132,9 +132,12 @@ set routed_hold_margin 8
 # An SRAM whose clock leads its driving registers at the fast corner by less than the minimum or more than
 # the maximum, on extracted wires, is fed again from the tree net that brings it nearest the lead aimed at
 # in the tree stage. The minimum keeps 6 ps for fill and the final routing over the specification's 20 ps.
+# So is one whose lead at the slow corner exceeds its maximum: a deeper tree stretches the lead there to about
+# 1.8 times the fast one, and 90 ps keeps 10 ps under the specification's 100 ps.
 # The wire from a new feed is first priced at 0.1 ps an um, and each try is routed and extracted.
 set sram_eco_min_lead 26
 set sram_eco_max_lead 90
+set sram_eco_max_slow_lead 90
 set sram_eco_wire_delay 0.1
 # A new feed drives the tap, whose place stays, so its driver stands near the tap.
 set sram_eco_tap_reach 25

@@ -30,11 +30,11 @@ proc report_stage {label} {
   puts "eco: $label, $misses slew and capacitance violations"
 }
 
-# Late arrival of the rising clk edge at a pin, at the fast corner, where the SRAMs' hold binds
-proc fast_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+# Late arrival of the rising clk edge at a pin, by default at the fast corner, where the SRAMs' hold binds
+proc fast_arrival {pin {scene fast}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "eco: no clk arrival at [get_full_name $pin] at the fast corner"
+    error "eco: no clk arrival at [get_full_name $pin] at the $scene corner"
   }
   return $late
 }
@@ -103,14 +103,14 @@ foreach inst [$block getInsts] {
   lappend sram_entries [list $name $tap $drivers]
 }
 
-proc sram_lead {entry} {
+proc sram_lead {entry {scene fast}} {
   lassign $entry name tap drivers
   set sum 0.0
   foreach pin $drivers {
-    set sum [expr {$sum + [fast_arrival $pin]}]
+    set sum [expr {$sum + [fast_arrival $pin $scene]}]
   }
   set mean [expr {$sum / [llength $drivers]}]
-  set reached [fast_arrival [get_pins $name/clk]]
+  set reached [fast_arrival [get_pins $name/clk] $scene]
   return [list $mean $reached [expr {$mean - $reached}]]
 }
 
@@ -151,11 +151,12 @@ for {set attempt 0} {$attempt < $sram_eco_attempts} {incr attempt} {
   foreach entry $sram_entries {
     lassign $entry name tap drivers
     lassign [sram_lead $entry] mean reached lead
+    set slow_lead [lindex [sram_lead $entry slow] 2]
     set input [$tap findITerm A]
     set feed [$input getNet]
-    puts [format "eco: %s fed from %s, clock at %.1f ps, leads its %d driving registers by %.1f ps" \
-      $name [$feed getName] $reached [llength $drivers] $lead]
-    if {$lead >= $sram_eco_min_lead && $lead <= $sram_eco_max_lead} {
+    puts [format "eco: %s fed from %s, clock at %.1f ps, leads its %d driving registers by %.1f ps (%.1f ps at the\
+      slow corner)" $name [$feed getName] $reached [llength $drivers] $lead $slow_lead]
+    if {$lead >= $sram_eco_min_lead && $lead <= $sram_eco_max_lead && $slow_lead <= $sram_eco_max_slow_lead} {
       continue
     }
     # Learn the delay from the feed's driver through the tap to the pin, and its growth with distance
@@ -213,7 +214,8 @@ for {set attempt 0} {$attempt < $sram_eco_attempts} {incr attempt} {
 }
 foreach entry $sram_entries {
   lassign [sram_lead $entry] mean reached lead
-  puts [format "eco: %s lead %.1f ps at the fast corner after the clock changes" [lindex $entry 0] $lead]
+  puts [format "eco: %s lead %.1f ps at the fast corner after the clock changes, %.1f ps at the slow corner" \
+    [lindex $entry 0] $lead [lindex [sram_lead $entry slow] 2]]
 }
 report_stage "SRAM clocks set"
 
@@ -272,5 +274,6 @@ report_design_area
 report_stage "after repair"
 foreach entry $sram_entries {
   lassign [sram_lead $entry] mean reached lead
-  puts [format "eco: %s lead %.1f ps at the fast corner" [lindex $entry 0] $lead]
+  puts [format "eco: %s lead %.1f ps at the fast corner, %.1f ps at the slow corner" [lindex $entry 0] $lead \
+    [lindex [sram_lead $entry slow] 2]]
 }

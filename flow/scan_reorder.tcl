@@ -188,13 +188,12 @@ dict for {chain rows} $chain_rows {
     }
   }
 
-  # Drive the port's buffer from the new last flop
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      rewire [$iterm getInst] A $net
-    }
+  # Drive the port's gate from the new last flop
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if {$gate eq "NULL"} {
+    error "scan_reorder: scan_out\[$chain\] has no gate"
   }
+  rewire $gate A $net
 }
 close $table
 puts "scan_reorder: [dict size $chain_rows] chains ordered by clock branch"

@@ -156,6 +156,11 @@ foreach net [$block getNets] {
 
 # Stitch each region as one chain, core clock first, then a lockup latch and the AXI clock
 set lockup_master [$db findMaster $lockup_cell]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set mode_net [[$block findBTerm scan_mode] getNet]
+if {$mode_net eq "NULL"} {
+  error "scan_stitch: scan_mode has no net"
+}
 file mkdir $build_dir/stitch
 set table [open $build_dir/stitch/chains.tsv w]
 puts $table "chain\tposition\tinstance\tcell\tclock"
@@ -219,6 +224,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$buffer eq ""} {
     error "scan_stitch: scan_out\[$chain\] has no driving buffer"
   }
+
+  # Gate the chain's end with scan_mode ahead of the port buffer, so that the port is 0 outside scan mode
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  hook_input $gate A $net
+  hook_input $gate B $mode_net
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
   hook_input $buffer A $net
   lappend lengths [llength $order]
 }
@@ -245,7 +259,8 @@ foreach inst [$block getInsts] {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]
-puts "scan_stitch: $scan_chains chains of $shortest to $longest flops ([format %.2f $spread]%), $lockups lockup latches, $removed tie cells removed"
+puts "scan_stitch: $scan_chains chains of $shortest to $longest flops ([format %.2f $spread]%), $lockups lockup latches,\
+  $scan_chains scan_out gates, $removed tie cells removed"
 set stitched [expr [join $lengths +]]
 if {$stitched != $flop_count} {
   error "scan_stitch: $stitched flops in chains, $flop_count scan flops"
@@ -254,7 +269,7 @@ if {$spread > 2.0} {
   error "scan_stitch: chain lengths differ by [format %.2f $spread]%"
 }
 
-# Legalize the lockup latches
+# Legalize the lockup latches and the scan_out gates
 detailed_placement
 check_placement -verbose
 

@@ -78,7 +78,7 @@ run_step slvt 5 python3 scripts/slvt_share.py "$PLACED_DEF"
 judge slvt
 
 # Sign-off configurations of both releases readable
-run_step configs 5 bash -c "signoff validate signoff/fru.toml && signoff validate signoff/fru_eco.toml"
+run_step configs 5 signoff validate signoff/fru.toml
 judge configs
 
 wait "$rtl_job"

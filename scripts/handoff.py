@@ -71,7 +71,26 @@ def read_chain_list(path):
     return {chain: [entry[1:] for entry in sorted(entries)] for chain, entries in chains.items()}
 
 
-def follow(start, cells, nets, stop):
+def mode_nets(cells, nets):
+    """Nets that carry scan_mode itself, from its port over buffers and pairs of inverters"""
+    carried = set()
+    queue = [("scan_mode", 0)]
+    seen = set()
+    while queue:
+        net, inversions = queue.pop()
+        if (net, inversions) in seen:
+            continue
+        seen.add((net, inversions))
+        if not inversions:
+            carried.add(net)
+        for instance, pin in nets.get(net, ()):
+            cell, pins = cells[instance]
+            if pin == "A" and "Y" in pins and (BUFFER.match(cell) or INVERTER.match(cell)):
+                queue.append((pins["Y"], (inversions + bool(INVERTER.match(cell))) % 2))
+    return carried
+
+
+def follow(start, cells, nets, stop, mode):
     """Scan inputs, lockup latches and the stop port reached from a net over buffers, inverters and gates that
     scan_mode opens"""
     found = []
@@ -92,19 +111,19 @@ def follow(start, cells, nets, stop):
                 queue.append((pins["Y"], inversions + bool(INVERTER.match(cell))))
             # Follow an AND gate whose other input is scan_mode, which is 1 in shift
             elif pin in ("A", "B") and "Y" in pins and AND_GATE.match(cell) and \
-                    pins.get("B" if pin == "A" else "A") == "scan_mode":
+                    pins.get("B" if pin == "A" else "A") in mode:
                 queue.append((pins["Y"], inversions))
     return found
 
 
-def trace_chain(chain, cells, nets):
+def trace_chain(chain, cells, nets, mode):
     """Elements of one chain from scan_in to scan_out, each with its polarity against the scan_in bit"""
     scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
     elements = []
     visited = set()
     net, polarity = scan_in, 0
     while True:
-        found = follow(net, cells, nets, scan_out)
+        found = follow(net, cells, nets, scan_out, mode)
         if len(found) != 1:
             names = [name or scan_out for name, _ in found]
             raise HandoffError(f"chain {chain}: {net} reaches {len(found)} scan inputs or ports: {names[:4]}")
@@ -140,13 +159,15 @@ def write_scan(out, netlist, chain_list, shift_sdc):
     listed = read_chain_list(chain_list)
     clocks = shift_clocks(shift_sdc)
     flops = sum(1 for cell, _ in cells.values() if FLOP.match(cell))
-    print(f"handoff: {len(cells)} cells in {netlist.name}, {flops} scan flops, {len(listed)} chains listed")
+    mode = mode_nets(cells, nets)
+    print(f"handoff: {len(cells)} cells in {netlist.name}, {flops} scan flops, {len(listed)} chains listed, "
+          f"scan_mode on {len(mode)} nets")
 
     # Trace every chain and hold it to the chain list
     summary = []
     rows = []
     for chain in sorted(listed):
-        elements, out_polarity = trace_chain(chain, cells, nets)
+        elements, out_polarity = trace_chain(chain, cells, nets, mode)
         names = [element[0] for element in elements]
         expected = [entry[0] for entry in listed[chain]]
         if names != expected:

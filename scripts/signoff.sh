@@ -3,15 +3,13 @@
 set -u
 
 cd "$(dirname "$0")/.."
-# Release 1.2 by default, the engineering change on release 1.1's routed database
-export RELEASE=${RELEASE:-1.2}
-BUILD=${BUILD_DIR:-build/fru12}
-CONFIG=${SIGNOFF_CONFIG:-signoff/fru_eco.toml}
-OUT=${SIGNOFF_OUT:-build/signoff/eco}
+BUILD=${BUILD_DIR:-build/fru}
+CONFIG=${SIGNOFF_CONFIG:-signoff/fru.toml}
+OUT=${SIGNOFF_OUT:-build/signoff/full}
 JOBS=${SIGNOFF_JOBS:-4}
 # Extra options for the sign-off command, such as --record after a change that moves its figures
 read -r -a EXTRA <<< "${SIGNOFF_ARGS:-}"
-LOGS=build/signoff/own-$RELEASE
+LOGS=build/signoff/own
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -38,7 +36,7 @@ run_step() {
 }
 
 # The command's own checks, every mode and corner
-echo "release $RELEASE: $CONFIG on $BUILD/final"
+echo "$CONFIG on $BUILD/final"
 run_step signoff signoff run "$CONFIG" -j "$JOBS" --out "$OUT" "${EXTRA[@]}"
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$LOGS/signoff.log" | sed 's/^/    /'
 
@@ -50,12 +48,8 @@ run_step slvt_share python3 scripts/slvt_share.py "$BUILD/final/fru.def"
 run_step outline make --no-print-directory outline-check
 run_step clocks make --no-print-directory clock-check
 run_step handoff make --no-print-directory handoff
-
-# Release 1.2's own simulations of the gated scan outputs
-if [ "$RELEASE" = 1.2 ]; then
-    run_step reset_scan_out make --no-print-directory sim-reset-scan-out
-    run_step mode_change make --no-print-directory sim-mode-change
-fi
+run_step reset_scan_out make --no-print-directory sim-reset-scan-out
+run_step mode_change make --no-print-directory sim-mode-change
 
 printf '%s\n' "${results[@]}"
 # Open items: the rows of tb/pending, the one list the sign-off command reads

@@ -1,4 +1,4 @@
-# Leatherback-FRU sign-off, release 1.1
+# Leatherback-FRU sign-off
 
 include = ["signoff/fru.limits.toml", "signoff/fru.bumps.toml", "signoff/fru.common.toml"]
 
@@ -20,7 +20,7 @@ needs = ["build/fru/place/fru.def"]
 [[fault]]
 name = "scan_chain_short"
 build = "python3 tests/faults/chain_short.py build/fru/final/chains.tsv"
-command = "make --no-print-directory RELEASE=1.1 sim-scan"
+command = "make --no-print-directory sim-scan"
 says = "FAIL"
 needs = ["build/fru/final/fru.v", "build/fru/final/chains.tsv", "build/fru/final/fru.odb"]
 
@@ -28,7 +28,7 @@ needs = ["build/fru/final/fru.v", "build/fru/final/chains.tsv", "build/fru/final
 [[fault]]
 name = "bist_bank_read_stuck"
 patch = "tests/faults/bank_read_stuck.patch"
-command = "make --no-print-directory RELEASE=1.1 sim-bist"
+command = "make --no-print-directory sim-bist"
 says = "FAIL"
 needs = ["build/fru/final/fru.v", "build/fru/final/fru.odb"]
 
@@ -36,7 +36,7 @@ needs = ["build/fru/final/fru.v", "build/fru/final/fru.odb"]
 [[fault]]
 name = "reset_x_held_register"
 build = "python3 scripts/netlist_fault.py build/fru/final/fru.v --hold u_regs.bvalid* --out build/fru/final/fru.v"
-command = "make --no-print-directory RELEASE=1.1 sim-reset"
+command = "make --no-print-directory sim-reset"
 says = "FAIL"
 needs = ["build/fru/final/fru.v", "build/fru/final/fru.odb"]
 
@@ -68,7 +68,7 @@ needs = ["build/fru/final/clock_SS.txt"]
 [[fault]]
 name = "views_lost_port"
 build = "python3 tests/faults/views_drop_port.py build/fru/views/fru.lef"
-command = "make --no-print-directory RELEASE=1.1 views-check"
+command = "make --no-print-directory views-check"
 says = "views: FAIL"
 needs = ["build/fru/views/fru.lef", "build/fru/views/fru.v", "build/fru/views/fru.pins", "build/fru/views/fru.spef",
   "build/fru/views/fru_SS.lib", "build/fru/views/fru_TT.lib", "build/fru/views/fru_FF.lib", "build/fru/final/fru.odb"]
@@ -77,9 +77,25 @@ needs = ["build/fru/views/fru.lef", "build/fru/views/fru.v", "build/fru/views/fr
 [[fault]]
 name = "handoff_swapped_direction"
 build = "python3 tests/faults/handoff_swap_direction.py build/fru/views/fru.lef tap_tdo"
-command = "make --no-print-directory RELEASE=1.1 handoff-check"
+command = "make --no-print-directory handoff-check"
 says = "handoff: FAIL fru.lef directions"
 needs = ["build/fru/final/fru.gds", "build/fru/final/chains.tsv", "build/fru/views/fru.lef", "build/fru/views/fru.v",
   "build/fru/views/fru.pins", "build/fru/views/fru.spef", "build/fru/views/fru_SS.lib", "build/fru/views/fru_TT.lib",
   "build/fru/views/fru_FF.lib", "build/fru/views/fru_func.sdc", "build/fru/views/fru_shift.sdc",
   "build/fru/views/fru_capture.sdc", "build/fru/views/fru_bist.sdc"]
+
+# The reset simulation with scan_out checked, seen to fail when the scan_out gates are held open
+[[fault]]
+name = "reset_scan_out_ungated"
+build = "python3 tests/faults/scan_out_ungated.py build/fru/final/fru.v"
+command = "make --no-print-directory sim-reset-scan-out"
+says = "FAIL"
+needs = ["build/fru/final/fru.v", "build/fru/final/fru.odb"]
+
+# The mode-change simulation, seen to fail when the scan_out gates are held open
+[[fault]]
+name = "mode_change_ungated"
+build = "python3 tests/faults/scan_out_ungated.py build/fru/final/fru.v"
+command = "make --no-print-directory sim-mode-change"
+says = "FAIL"
+needs = ["build/fru/final/fru.v", "build/fru/final/chains.tsv", "build/fru/final/fru.odb"]

@@ -1,4 +1,5 @@
 # Leatherback-FRU sign-off, release 1.2: the scan output gates on release 1.1's routed database
+# It signs off the layout that make signoff builds at commit 2808213; the later flow gates scan_out while stitching.
 
 include = ["signoff/fru.limits.toml", "signoff/fru.bumps.toml", "signoff/fru.common.toml"]
 
