@@ -83,10 +83,7 @@
       "+test=packing_credits",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=workload_dilute",
-      "+test=axi_unaligned",
-      "+test=accepted_at_port",
-      "+test=saturation_link"
+      "+test=workload_dilute"
     ]
   },
   "spec": "doc/specification.rst",

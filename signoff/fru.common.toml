@@ -102,3 +102,8 @@ names = [
   "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"
 ]
 reason = "CTRL is the only writable register and holds bits 5:0 and 8, so the other write data bits and the upper byte strobes are never stored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is a 32-bit word access and the interface ignores address bits 1:0, so both channels decode bits 11:2 alone"

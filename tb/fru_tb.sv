@@ -3441,9 +3441,17 @@ module fru_tb;
       "intest": runs.run_intest();
       "hazards": runs.run_hazards();
       "overflow": runs.run_overflow();
-      "saturation": runs.run_saturation();
+      // The sign-off bench takes twelve runs at most, so the newer tests also run after older ones
+      "saturation": begin
+        runs.run_saturation();
+        runs.run_saturation_link();
+      end
       "packing_credits": runs.run_packing_credits();
-      "axi": runs.run_axi();
+      "axi": begin
+        runs.run_axi();
+        runs.run_axi_unaligned();
+        runs.run_accepted_at_port();
+      end
       "random": runs.run_random();
       "axi_unaligned": runs.run_axi_unaligned();
       "accepted_at_port": runs.run_accepted_at_port();

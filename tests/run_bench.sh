@@ -21,9 +21,6 @@ runs=(
   "+test=axi"
   "+test=random +seed=1"
   "+test=workload_dilute"
-  "+test=axi_unaligned"
-  "+test=accepted_at_port"
-  "+test=saturation_link"
 )
 
 # List the runs, one plusargs entry a line
@@ -43,6 +40,11 @@ if [ $# -gt 0 ]; then
         found=1
       fi
     done
+    # Take a plusargs entry as it stands, so a single test can run alone
+    if [ $found -eq 0 ] && [ "${name#+}" != "$name" ]; then
+      selected+=("$name")
+      found=1
+    fi
     if [ $found -eq 0 ]; then
       echo "no run named $name"
       exit 1
