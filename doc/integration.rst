@@ -24,12 +24,11 @@ the block's registers. The block's timing model gives its internal clock inserti
 side against it. The block was timed with every input driven by a BUFx4_ASAP7_75t_L and every output loaded with
 10 fF.
 
-Balance the chip's trees to the block's insertion delays below, which run s7 (release 1.1) measured from each
-clock pin to the block's registers on the final layout, and which the clock check of run s10 (release 1.2, whose
-change leaves the trees as they are) gave again (late arrivals of the rising edge, with the 5% derate,
-and the clock pins driven ideally as in the timing models). The ``s_axi_aclk`` root inside the block is delayed
-so that its registers see the clock near the mean arrival of the ``clk`` registers, 16.5 ps later at SS and 4.2 ps
-earlier at FF, so deliver both clocks to their pins with the same latency.
+Balance the chip's trees to the block's insertion delays below, which the clock check of run s12 (release 1.3)
+measured from each clock pin to the block's registers on the final layout (late arrivals of the rising edge,
+with the 5% derate, and the clock pins driven ideally as in the timing models). The ``s_axi_aclk`` root inside
+the block is delayed so that its registers see the clock near the mean arrival of the ``clk`` registers, 13.9 ps
+earlier at SS and 28.4 ps earlier at FF, so deliver both clocks to their pins with the same latency.
 
 .. list-table::
    :header-rows: 1
@@ -41,25 +40,26 @@ earlier at FF, so deliver both clocks to their pins with the same latency.
      - FF, min to max (mean), ps
      - Spread at SS and FF, ps
    * - ``clk``
-     - 38,757
-     - 268.0 to 323.2 (297.8)
-     - 165.2 to 195.9 (179.3)
-     - 55.2 and 30.7
+     - 38,758
+     - 324.0 to 371.5 (346.5)
+     - 198.2 to 231.3 (211.9)
+     - 47.6 and 33.1
    * - ``s_axi_aclk``
-     - 86
-     - 313.4 to 314.9 (314.3)
-     - 174.2 to 176.0 (175.1)
-     - 1.5 and 1.8
+     - 84
+     - 331.6 to 333.5 (332.6)
+     - 182.6 to 184.1 (183.5)
+     - 1.9 and 1.6
    * - ``tap_tck``
      - 58
-     - 68.2 to 72.1 (70.0)
-     - 44.1 to 48.2 (45.3)
-     - 4.0 and 4.1
+     - 78.3 to 83.6 (81.9)
+     - 48.5 to 53.1 (51.1)
+     - 5.3 and 4.6
 
-Against release 1.0 (run s6) the ``clk`` tree arrives 16.2 ps earlier on average at SS and 5.9 ps earlier at FF,
-and spreads over half as much (1.0: 277.7 to 386.9 ps at SS, mean 314.0, and 161.3 to 212.1 ps at FF, mean
-185.2). A chip top balanced to 1.0's figures must be balanced again. The ten SRAM clock pins are reached ahead of
-the registers that drive them, by 34.6 to 92.0 ps at SS and 26.8 to 48.7 ps at FF (run s7).
+Against releases 1.1 and 1.2 (mean 297.8 ps at SS and 179.3 ps at FF) the ``clk`` tree of 1.3 arrives 48.7 ps
+later on average at SS and 32.6 ps later at FF, since the tree builder made a deeper tree for the mended RTL
+(``runs/f1_register_counter_mends.rst``). A chip top balanced to an earlier release's figures must be balanced
+again. The ten SRAM clock pins are reached ahead of the registers that drive them, by 49.7 to 90.5 ps at SS and
+28.0 to 48.4 ps at FF.
 
 TDO
 ===
@@ -122,12 +122,12 @@ While ``scan_mode`` is high the block is isolated and each domain reset follows 
 ``s_axi_aresetn`` high in shift and capture unless a pattern resets the block. ``scan_en`` also drives the test
 enable of every clock gate.
 
-Each ``scan_out[k]`` is 0 while ``scan_mode`` is 0 (from release 1.2), so the chip can leave the 16 outputs
-connected in functional mode without their toggling. Releases 1.0 and 1.1 drove them from the chain ends in every
-mode, and they were unknown after power-up.
+Each ``scan_out[k]`` is 0 while ``scan_mode`` is 0, so the chip can leave the 16 outputs connected in functional
+mode without their toggling. Releases 1.0 and 1.1 drove them from the chain ends in every mode, and they were
+unknown after power-up.
 
-The 16 chains are stitched in placement order and hold 2,427 or 2,428 flops each. One lockup latch sits in
-chain 0, where it passes from the ``clk`` tree to the 84 ``s_axi_aclk`` flops at its end. The kit's scan flop
+The 16 chains are stitched in placement order and hold 2,427 or 2,428 flops each. Lockup latches sit in chains
+0 and 4, where they pass from the ``clk`` tree to the 82 scanned ``s_axi_aclk`` flops at their ends. The kit's scan flop
 has only an inverted output, so data inverts at every flop. The hand-off package describes each chain: its
 ports, length, cell order, lockup latch and polarity at ``scan_out``. The registers clocked by ``tap_tck`` and
 the reset synchronizer flops are not scanned. Hold ``tap_trst_n`` low during scan test so that the TAP keeps
@@ -166,12 +166,12 @@ static IR drop limit of 3% per rail at 1.25 times the workload's power, because 
 the bumps and the block. If the chip top puts a grid in that path, the limit must be shared between the two
 levels, because their drops add.
 
-Run s10's sign-off (release 1.2) gives the block 99.14 mW on the workload at SS with the func clocks, 64.77 mW of
-it in the SRAMs (the power their models state), 8.09 mW in the clock network and 2.18 mW of leakage (release 1.1,
-run s8: 99.14 mW; release 1.0, run s6: 99.27 mW). At that power its static drop is 2.12% (13.4 mV) on VDD and
-1.60% (10.1 mV) on VSS, fed at the bumps above as ideal sources, against the 2.4% that sign-off allows at the workload's power. A static
-drop grows in proportion to the current, so at 1.25 times the workload's power the block uses about 2.66% of the
-3% on VDD and 2.00% on VSS. Those two figures are scaled from
+Run s12's sign-off (release 1.3) gives the block 98.72 mW on the workload at SS with the func clocks, 64.69 mW of
+it in the SRAMs (the power their models state), 7.86 mW in the clock network and 2.18 mW of leakage (release 1.2,
+run s10: 99.14 mW; release 1.0, run s6: 99.27 mW). At that power its static drop is 2.06% (13.0 mV) on VDD and
+1.53% (9.7 mV) on VSS, fed at the bumps above as ideal sources, against the 2.4% that sign-off allows at the
+workload's power. A static drop grows in proportion to the current, so at 1.25 times the workload's power the
+block uses about 2.57% of the 3% on VDD and 1.92% on VSS. Those two figures are scaled from
 the sign-off run, not computed in a run of their own. The SRAM part of the power, and so of the drop, rests on the
 macros' stated figures, not on a layout.
 
@@ -179,9 +179,8 @@ macros' stated figures, not on a layout.
 Hand-off views
 ==============
 
-``make handoff`` builds the package under ``build/fru12/handoff`` from the final layout of release 1.2 and checks it
-(``make handoff RELEASE=1.1`` builds release 1.1's under ``build/fru/handoff``). Every
-port must have the same direction and width in the netlist, the LEF, the three Liberty models, the pin order,
+``make handoff`` builds the package under ``build/fru/handoff`` from the final layout and checks it. Every port
+must have the same direction and width in the netlist, the LEF, the three Liberty models, the pin order,
 the SPEF and the GDS labels, and each pin must lie on the same layer and at the same place in the LEF, the pin
 order and the GDS.
 
@@ -221,9 +220,8 @@ clock insertion arcs carry none, so apply the chip's own derate to those arcs an
 port budgets in the SDC carry a reference pin inside the block, the register whose clock arrives nearest the
 mean.
 
-From release 1.2 the Liberty models have no timing arc to ``scan_out``. They are written from the func
-constraints, which hold ``scan_mode`` at 0, so the models give ``scan_out`` as a constant 0, where release 1.1's
-gave clock-to-output arcs from the chain ends. The one new path in the netlist runs from ``scan_mode`` through the
-16 gates and the port buffers to ``scan_out``. It is static in every mode, since the constraints of every mode hold ``scan_mode``
-constant. Time ``scan_out`` in shift and capture with the netlist, the SPEF and ``fru_shift.sdc`` or
+The Liberty models have no timing arc to ``scan_out``. They are written from the func constraints, which hold
+``scan_mode`` at 0, so the models give ``scan_out`` as a constant 0, where release 1.1's gave clock-to-output arcs
+from the chain ends. The path from ``scan_mode`` through the 16 gates and the port buffers to ``scan_out`` is
+static in every mode, since the constraints of every mode hold ``scan_mode`` constant. Time ``scan_out`` in shift and capture with the netlist, the SPEF and ``fru_shift.sdc`` or
 ``fru_capture.sdc``, as for every other path in those modes.

@@ -16,6 +16,68 @@ status and counters. It is one flat ASAP7 block of 337.338 by 224.910 µm, clock
 macros (eight bank SRAMs and two staging SRAMs), 16 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 The *Leatherback-FRU specification* and the *Leatherback-FRU interface* describe it in full.
 
+Release 1.3
+===========
+
+Release 1.3 mends three faults of the RTL, each of which broke a rule of the *Leatherback-FRU interface*, and is
+built again from the mended RTL as the layout of commit 295fdea. It was signed off in run s12 (``make signoff``
+with ``SIGNOFF_ARGS=--record`` on a clean clone of that commit), as *Sign-off run s12*
+(``runs/s12_signoff.rst``) records: **SIGNOFF PASS**, with 28 checks passing and every own script passing. The release bars of 1.3 have not run.
+
+What changed
+------------
+
+- Address bits 1:0 are ignored on both channels of the register port, so an access with them not 00 is the word
+  access. Before, it answered SLVERR as an access outside the map and did nothing.
+- ACCEPTED and ERROR.RESERVED_ID count each flit at the ingress port's handshake. A read counts every flit taken
+  at or before the ``clk`` edge that takes its address, and none taken later. Before, they counted a flit when the
+  fan-out took it from the ingress register, which could be hundreds of cycles later, so a read after CLEAR could
+  show flits taken before it.
+- A clamp-valued first update that links a new overflow entry is a saturation event, which sets ERROR.SATURATED
+  and counts in SATURATIONS for its bank. Before, only an update that claimed its entry was judged.
+- The layout is new. The flow puts release 1.2's ``scan_out`` gates in while it stitches the chains, and the
+  change stage after routing also bounds every SRAM clock's lead at SS (*Runs f1, n1 and n2*,
+  ``runs/f1_register_counter_mends.rst``). The ``clk`` tree arrives about 49 ps later at SS and 33 ps later at FF
+  than in 1.1 and 1.2, so a chip top balanced to those releases must be balanced again (*Leatherback-FRU
+  integration notes*, section *Clocks*). The chains have the same lengths, two lockup latches and a new order;
+  ``chains.tsv`` and the *Leatherback-FRU test-mode notes* give them.
+- The testbench's runs ``axi`` and ``saturation`` go on into three new tests, which fail on the RTL of 1.2.
+
+Measured results
+----------------
+
+==================================  ===============================  ======================  ======================
+target                              specification                    release 1.2 (run s10)   release 1.3 (run s12)
+==================================  ===============================  ======================  ======================
+setup at SS, func to bist           1.3: +71.3 ps or more            +75.9 ps                +84.8 ps
+hold at FF, every mode              +6.0 ps or more                  +9.0 ps                 +10.1 ps
+workload power at SS                1.3: 99.14 mW or less            99.1413 mW              98.7235 mW
+VDD drop                            1.3: 2.13% or less               2.12%                   2.06%
+timing exceptions                   none beyond the 19               19                      19
+standard-cell area                  no more than 1.0's               26,004.8 µm²            25,909.0 µm²
+``clk`` spread at SS and FF         60 and 35 ps                     55.2, 30.7 ps           47.6, 33.1 ps
+SRAM clock leads                    20 to 100 ps at SS and FF        26.8 to 92.0 ps         28.0 to 90.5 ps
+hold buffers                        2,900 or fewer                   3,619 (missed)          3,372 (missed)
+sustained throughput                3.4 updates per cycle or more    3.672                   3.672
+latency, BIST                       10 cycles, 5,000 cycles          7, 3,349                7, 3,349
+synthesized cells                   (figure)                         125,670                 126,160
+SLVT share                          25% at most                      2.19%                   2.29%
+==================================  ===============================  ======================  ======================
+
+Open items
+----------
+
+- The hold-buffer target stays missed: 3,372 against 2,900 (``tb/pending``).
+- The release bars of 1.3 have not run.
+
+Known weaknesses
+----------------
+
+Those of release 1.2 stand, with new figures in the README. Two are new: the testbench's own model of saturating
+addition misses the interface's rule for a clamp in the other operand (no run reaches it through the model), and
+the three new tests run inside the runs ``axi`` and ``saturation``, since the sign-off bench takes twelve runs at
+most.
+
 Release 1.2
 ===========
 
@@ -24,8 +86,10 @@ Release 1.2 is release 1.1's final layout with one engineering change, made on i
 of its port buffer, beside its pin, so it is 0 outside scan mode, as the *Leatherback-FRU interface* gives it. The RTL,
 constraints and flow of release 1.1 are unchanged and rebuild 1.1's final DEF to its checksum. It was signed off in run s10 (``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean clone of
 commit 8f37603, which rebuilt release 1.1, applied the change and signed off ``signoff/fru_eco.toml``), as *Sign-off
-run s10* (``runs/s10_signoff.rst``) records: **SIGNOFF PASS**, with 29 checks passing, ``frozen`` and the 14 goals among them, and every own script passing, the two new simulations included. The release bars of 1.2 have not
-run yet.
+run s10* (``runs/s10_signoff.rst``) records: **SIGNOFF PASS**, with 29 checks passing, ``frozen`` and the 14 goals
+among them, and every own script passing, the two new simulations included. The change's script and its
+configuration, now ``eco/fru_eco.toml``, stay in the tree outside the build; ``make signoff`` runs them at commit
+2808213.
 
 What changed
 ------------
@@ -77,7 +141,7 @@ Open items
 - The clock check's figures equal 1.1's in every insertion and spread figure, but three of the 20 SRAM lead
   figures differ by 0.1 ps, so the release-1.2 target of equal figures is missed after one attempt
   (``tb/pending``, *Sign-off run s10*).
-- The release bars of 1.2 have not run.
+- The release bars of 1.2 did not run before release 1.3 replaced it.
 - What releases 1.0 and 1.1 left undone stands.
 
 Known weaknesses

@@ -400,10 +400,10 @@ Clock trees
 Each clock has its own tree, built after the chains are stitched, with clock wires on M5 and a skew limit of
 50 ps for the builder. Every clock gate takes ICGx1_ASAP7_75t_L in the layout before the tree is built; the RTL
 and synthesis name ICGx1_ASAP7_75t_R, whose 25 to 55 ps at SS left the gated branches 22 ps behind the free ones
-(``runs/k2_clock_tree.rst``). The ``clk`` tree reaches its registers 270 to 325 ps after the port at SS on the
-final layout. The ``s_axi_aclk`` tree, with 86 registers, would come out about 250 ps earlier, which would make
-every path from the register port into the core a hold repair. Its root therefore gets delay cells until its mean
-arrival at the registers is within 10 ps of the ``clk`` tree's.
+(``runs/k2_clock_tree.rst``). The ``clk`` tree reaches its registers 324 to 372 ps after the port at SS on the
+final layout of run s12. The ``s_axi_aclk`` tree, with 84 registers, would come out about 250 ps earlier,
+which would make every path from the register port into the core a hold repair. Its root therefore gets delay
+cells until its mean arrival at the registers is within 10 ps of the ``clk`` tree's.
 
 The SRAM clock pins are taken off the tree before it is built and each macro gets a clock buffer of its own by
 its clock pin, which loads it with 25 fF. A tap, a smaller buffer beside the driver of the chosen ``clk`` tree net,
@@ -417,14 +417,14 @@ The builder balances its own tree to about 45 ps at SS. Every leaf of the ``clk`
 register clock pins, whose registers arrive more than 40 ps before the latest leaf at SS or more than 20 ps before
 it at FF then gets a delay cell ahead of its driver, chosen from measured delays to land it in that band at both
 corners (``flow/clock_balance.tcl``). Nothing is made faster, so the insertion delay does not grow at the top.
-At the registers the routed ``clk`` tree spreads over 55.2 ps at SS and 30.7 ps at FF (late arrivals with the
-derate, run s7), within the clock check's 10% of the period (111.1 ps) and the release-1.1 targets of 60 and 35
-ps.
+At the registers the routed ``clk`` tree spreads over 47.6 ps at SS and 33.1 ps at FF (late arrivals with the
+derate, run s12), within the clock check's 10% of the period (111.1 ps) and the targets of 60 and 35 ps.
 
 The lead moves by a few picoseconds by the time the wires are routed. The engineering change stage after routing
-(``flow/eco.tcl``) therefore measures every lead again at FF on the extracted layout. A macro whose lead lies
-outside 26 to 90 ps is fed again, from a tree net whose driver stands within 25 µm of its tap, and the change is
-routed and extracted again, up to three times. The minimum of 26 ps keeps 6 ps for fill and the final routing
+(``flow/eco.tcl``) therefore measures every lead again at FF and SS on the extracted layout. A macro whose lead
+lies outside 26 to 90 ps at FF, or exceeds 90 ps at SS, is fed again, from a tree net whose driver stands within
+25 µm of its tap, and the change is routed and extracted again, up to three times. A deeper tree stretches the
+lead at SS to about 1.8 times the one at FF, so an FF lead inside its window can break the 100 ps at SS. The minimum of 26 ps keeps 6 ps for fill and the final routing
 above the floor of 20 ps that the clock check applies. Hold is repaired on the routed layout alone, by the
 routing stage and this stage, to a margin of 8 ps with the HB delay cells allowed: 3,619 hold buffers in run s7,
 where a tree like it, repaired on placement and global-route estimates as well, took 5,306 (run k2, trial b1). The same stage repairs any setup, slew or capacitance
@@ -438,7 +438,7 @@ Scan
 ----
 
 Every register but those clocked by ``tck`` (the TAP's 32 and the 26 that synchronize the BIST status into
-``tck``) and the four of the reset synchronizers is a scan flop (38,838 of them). The chains
+``tck``) and the four of the reset synchronizers is a scan flop (38,836 of them). The chains
 are stitched in placement order after the first global placement. The flops are split into a 4 by 4 grid of
 regions with equal counts, one chain per region, so the 16 chains hold 2,427 or 2,428 flops each. Within a
 region the ``clk`` flops come first and the ``s_axi_aclk`` flops last, each in serpentine strips of eight rows.
@@ -454,10 +454,11 @@ Every clock gate, those that synthesis adds included, takes ``scan_en`` at its t
 buffered as a tree. The TAP stays out of the chains so that it keeps working during scan. A shift simulation
 through all chains on the final netlist shows that shift works.
 
-From release 1.2, each ``scan_out[k]`` passes an AND gate ahead of its port buffer, beside its pin, whose other
-input is ``scan_mode``, so the outputs are 0 outside scan mode, as the interface gives them, and follow the chain ends
-unchanged in scan mode. Release 1.1 drove them from the chain ends in every mode, so they toggled with
-functional data and were unknown after power-up.
+Each ``scan_out[k]`` passes an AND gate ahead of its port buffer whose other input is ``scan_mode``, so the
+outputs are 0 outside scan mode, as the interface gives them, and follow the chain ends in scan mode. The
+stitching puts the gates in, and the reorder after the tree drives each from its chain's new end. Release 1.1
+drove the outputs from the chain ends in every mode, so they toggled with functional data and were unknown after
+power-up, and release 1.2 added the gates as a change on 1.1's routed database.
 
 Memory BIST
 -----------
@@ -553,7 +554,9 @@ RTL freeze
 
 The RTL is frozen at the commit that fixed the outline. The outline above, the parameters (``NUM_BANKS`` 8,
 ``VOQ_DEPTH`` 2, ``WINDOW_DEPTH`` 8, ``DRAIN_GROUP`` 8) and the RTL under ``rtl/`` change from here on only for
-a reason that a report, a review or a failing test gives, and the record of such a change names it. At freeze the
+a reason that a report, a review or a failing test gives, and the record of such a change names it. Release 1.3
+changes the register port, the ingress, the fan-out and the bank pipeline for three failing testbench runs
+(``runs/f1_register_counter_mends.rst``). At freeze the
 testbench covers 99.18% of the RTL's lines and 98.92% of its branches, and CI runs the coverage check from now on.
 
 
@@ -646,10 +649,10 @@ check).
 Release 1.2 targets
 -------------------
 
-Release 1.2 gates ``scan_out`` with ``scan_mode`` (section *Scan*). It is made as an engineering change on the
-routed database of release 1.1, not as a rebuild: the RTL, constraints and flow of 1.1 stay as they are and
-still rebuild 1.1's final DEF to its checksum, and ``eco/scan_out_gate.tcl`` adds one gate per output on a copy
-of that database. These are the project's own targets for it, against release 1.1 (run s8):
+Release 1.2 gated ``scan_out`` with ``scan_mode`` (section *Scan*). It was made as an engineering change on the
+routed database of release 1.1, not as a rebuild: ``eco/scan_out_gate.tcl`` added one gate per output on a copy
+of that database, and at commit 2808213 the RTL, constraints and flow of 1.1 still rebuilt 1.1's final DEF to its
+checksum. These were the project's own targets for it, against release 1.1 (run s8):
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +662,7 @@ of that database. These are the project's own targets for it, against release 1.
      - Target
      - Measured by
    * - Sign-off
-     - SIGNOFF PASS on ``signoff/fru_eco.toml``, whose ``[frozen]`` table keeps the ports, pins, pin order,
+     - SIGNOFF PASS on ``eco/fru_eco.toml``, whose ``[frozen]`` table keeps the ports, pins, pin order,
        outline, placement and clock tree of 1.1's final layout
      - The sign-off command (``frozen``, ``goals`` and every other check).
    * - Cells
@@ -692,9 +695,67 @@ of that database. These are the project's own targets for it, against release 1.
      - unchanged: the clock check's figures equal 1.1's
      - The clock check (``make clock-check``).
 
-Every own check of 1.1 passes on the final netlist of 1.2 as well: scan shift through every chain, BIST through
-the TAP within 5,000 cycles, four-state reset, SLVT share, outline, clock check and hand-off check. The hold-buffer
-target of 1.1 stays open as 1.1 left it, since 1.2 does not rebuild the base.
+Every own check of 1.1 was to pass on the final netlist of 1.2 as well: scan shift through every chain, BIST
+through the TAP within 5,000 cycles, four-state reset, SLVT share, outline, clock check and hand-off check. The
+hold-buffer target of 1.1 stayed open as 1.1 left it, since 1.2 did not rebuild the base.
+
+Release 1.3 targets
+-------------------
+
+Release 1.3 mends the three RTL faults that testbench runs found (section `RTL freeze`_) and is built again from
+the mended RTL. The flow puts release 1.2's ``scan_out`` gates in while it stitches the chains, so no engineering
+change follows the layout. Since the layout is new, the targets of 1.2 that held its change to 1.1's layout (cells
+added and moved, the ``[frozen]`` comparison, an unchanged ``clk`` tree) do not apply. These are the project's
+own targets for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Item
+     - Target
+     - Measured by
+   * - Sign-off
+     - SIGNOFF PASS on ``signoff/fru.toml``
+     - The sign-off command.
+   * - Testbench
+     - every run passes on the mended RTL, and the runs ``axi`` and ``saturation``, which go on into the three
+       new tests, fail on the RTL of 1.2
+     - ``tests/run_bench.sh`` and the sign-off bench.
+   * - ACCEPTED and ERROR.RESERVED_ID
+     - every read counts each flit taken at or before the ``clk`` edge that takes its address, and none later
+     - The testbench run ``axi`` (its ``accepted_at_port`` part).
+   * - ``scan_out``
+     - as in 1.2: known and 0 after reset, 0 in every cycle after ``scan_mode`` falls, the chain end in shift
+     - ``make sim-reset-scan-out`` and ``make sim-mode-change``.
+   * - Setup at SS
+     - +71.3 ps or more in func, capture and bist
+     - Sign-off timing.
+   * - Hold at FF
+     - +6.0 ps or more in every mode
+     - Sign-off timing.
+   * - ``clk`` tree
+     - spread 60 ps or less at SS and 35 ps or less at FF, and every SRAM clock 20 to 100 ps ahead of its
+       driving registers at both
+     - The clock check (``make clock-check``).
+   * - Hold buffers in the final layout
+     - 2,900 or fewer (the target of 1.1, missed in 1.1 and 1.2)
+     - ``scripts/hold_classes.py`` on the final netlist.
+   * - Workload power
+     - 99.14 mW or less
+     - Sign-off power.
+   * - Standard-cell area of the final layout
+     - no more than 1.0's
+     - Sign-off's area figure.
+   * - VDD drop
+     - 2.13% or less
+     - Sign-off IR drop.
+   * - Timing exceptions
+     - none beyond the 19 of 1.1
+     - The constraints and sign-off's exception audit.
+
+Every own check passes on the final netlist as well: scan shift through every chain, BIST through the TAP within
+5,000 cycles, four-state reset, SLVT share, outline, clock check and hand-off check.
 
 
 Sizes and margins

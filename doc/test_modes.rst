@@ -9,16 +9,11 @@ the *Leatherback-FRU integration notes*. Figures marked "run s6" come from run s
 clone of commit 7023e30, release 1.0), as recorded in *Sign-off run s6*. The other figures come from the RTL or
 the interface.
 
-Release 1.1 (run s7, commit b6b5f1b, *Sign-off run s7*) changes none of what these notes describe. Its chains have
-the same flops, lengths, clock segments, lockup latch and inversions as run s6's, in another order within each
-chain, since the flow orders them by the branches of the new clock tree; ``chains.tsv`` in the hand-off package
-gives that order. Its simulations gave the same figures: shift through all 16 chains, BIST done 3,349 cycles after
-the start request, ``ingress_ready`` 262 cycles after the core reset release and 4 cycles after leaving BIST. Its
-sign-off slack in the four modes is +76.4 ps of setup at SS (+3,359.9 ps in shift) and +9.0 ps of hold at FF.
-
-Release 1.2 (run s10, *Sign-off run s10*) changes one thing that these notes describe: each ``scan_out[k]`` is 0
-while ``scan_mode`` is 0 (see the row for ``scan_out`` outside scan below). The chains, their order, lengths, inversion
-and lockup latch are release 1.1's, and so is ``chains.tsv``.
+Release 1.3 (run s12, *Sign-off run s12*) is a new layout of a mended RTL, and its chains differ from run s6's:
+the same lengths, in another order, with two lockup latches (section *Chains*). Its simulations gave the same
+figures as run s6's: shift through all 16 chains, BIST done 3,349 cycles after the start request, and
+``ingress_ready`` 262 cycles after the core reset release. Since release 1.2, each ``scan_out[k]`` is 0 while
+``scan_mode`` is 0 (see the row for ``scan_out`` outside scan below).
 
 
 Modes at a glance
@@ -78,9 +73,9 @@ Modes at a glance
      - 25 MHz at most
 
 ``scan_mode`` is static in every mode. Set it before you use a mode and leave it alone until you leave the
-mode. The four sign-off modes (func, shift, capture, bist) were timed in run s6 on extracted parasitics. Setup
-at SS had +63.3 ps of slack in func, capture and bist, and +3,511.5 ps in shift at 10 ns. Hold at FF had
-+3.3 ps in func, bist and shift, and +7.5 ps in capture.
+mode. The four sign-off modes (func, shift, capture, bist) were timed in run s12 on extracted parasitics. Setup
+at SS had +84.8 ps of slack in func, capture and bist, and +2,395.3 ps in shift at 10 ns. Hold at FF had
++10.1 ps in every mode.
 
 
 Entering and leaving each mode
@@ -189,10 +184,10 @@ Protocol
 Chains
 ------
 
-The chain order below is the one that the layout flow of run s6 wrote to ``chains.tsv`` beside the final
-netlist (``build/fru/final/chains.tsv``, which release 1.2 copies unchanged to ``build/fru12/final/``). Every chain
-begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
-16 chains hold 38,838 scan flops and one lockup latch, and their lengths differ by one flop (0.04%).
+The chain order below is the one that the layout flow of run s11 wrote to ``chains.tsv`` beside the final
+netlist (``build/fru/final/chains.tsv``, ``fru_scan_chains.tsv`` in the hand-off package). Every chain begins at
+``scan_in[k]`` and ends at ``scan_out[k]``. The 16 chains hold 38,836 scan flops and two lockup latches, and
+their lengths differ by one flop (0.04%).
 
 .. list-table::
    :header-rows: 1
@@ -207,21 +202,21 @@ begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,428
-     - ``clk`` (positions 0 to 2343), the lockup latch (position 2344), ``s_axi_aclk`` (positions 2345 to 2428)
-     - no
+     - 2,427
+     - ``clk`` (positions 0 to 2394), the lockup latch (position 2395), ``s_axi_aclk`` (positions 2396 to 2427)
+     - yes
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2,427
-     - ``clk``
-     - yes
-   * - 2
-     - ``scan_in[2]``
-     - ``scan_out[2]``
      - 2,428
      - ``clk``
      - no
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,427
+     - ``clk``
+     - yes
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
@@ -232,7 +227,7 @@ begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
      - ``scan_in[4]``
      - ``scan_out[4]``
      - 2,427
-     - ``clk``
+     - ``clk`` (positions 0 to 2376), the lockup latch (position 2377), ``s_axi_aclk`` (positions 2378 to 2427)
      - yes
    * - 5
      - ``scan_in[5]``
@@ -255,21 +250,21 @@ begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 2,428
-     - ``clk``
-     - no
-   * - 9
-     - ``scan_in[9]``
-     - ``scan_out[9]``
      - 2,427
      - ``clk``
      - yes
-   * - 10
-     - ``scan_in[10]``
-     - ``scan_out[10]``
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
      - 2,428
      - ``clk``
      - no
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 2,427
+     - ``clk``
+     - yes
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
@@ -301,26 +296,26 @@ begins at ``scan_in[k]`` and ends at ``scan_out[k]``. The
      - ``clk``
      - yes
 
-The 84 ``s_axi_aclk`` flops are the register file's, and all of them sit at the end of chain 0. Another layout
-run writes its own ``chains.tsv`` beside its final netlist. Check that file against this table before you use
+The 82 scanned ``s_axi_aclk`` flops are the register file's. 32 of them sit at the end of chain 0 and 50 at the
+end of chain 4. Another layout run writes its own ``chains.tsv`` beside its final netlist. Check that file against this table before you use
 the chains of that layout.
 
 **Inversion.** The kit's scan flop (SDFH) has only an inverted output QN. Each flop's scan input SI takes the
 QN of the element before it, so a bit is inverted at every flop. Counted from ``scan_in``, let the flop's depth
 be the number of scan flops up to and including it. Its QN then shows the bit that entered that many shift
 cycles earlier, inverted when the depth is odd. ``scan_out[k]`` returns ``scan_in[k]`` after as many cycles as
-the chain has flops, inverted when that number is odd. The shift simulation of run s6 measured the length and
+the chain has flops, inverted when that number is odd. The shift simulation of run s12 measured the length and
 inversion of all 16 chains, and they matched the table.
 
-**Lockup latch.** ``scan_lockup_0`` (DLLx1_ASAP7_75t_L) sits in chain 0 at position 2344. It lies between the
-last ``clk`` flop and the first ``s_axi_aclk`` flop, at the only place where a chain passes from one clock tree
-to the other. Its clock pin is on the ``clk`` net of the flop before it, and it is transparent while that clock
-is low. In shift, both clocks rise together from separate trees. A bit that the last ``clk`` flop launches at a
+**Lockup latches.** ``scan_lockup_0`` sits in chain 0 at position 2395 and ``scan_lockup_4`` in chain 4 at
+position 2377, both DLLx1_ASAP7_75t_L. Each lies between the last ``clk`` flop and the first ``s_axi_aclk`` flop of
+its chain, at the only places where a chain passes from one clock tree to the other. Its clock pin is on the
+``clk`` net of the flop before it, and it is transparent while that clock is low. In shift, both clocks rise together from separate trees. A bit that the last ``clk`` flop launches at a
 rising edge therefore passes the latch only after the falling edge. The ``s_axi_aclk`` flop after it cannot
 take the bit at the same edge, even if its tree arrives later, which leaves half a shift period of hold
 margin. The latch's output is Q, so it adds no shift cycle and does not invert.
 
-**Not in the chains.** According to the final netlist of run s6, 62 registers are not scanned:
+**Not in the chains.** According to the final netlist of run s11, 62 registers are not scanned:
 
 * the 32 TAP registers, which ``tap_trst_n`` resets asynchronously
 * the 26 flops that synchronize the BIST status into ``tap_tck``
@@ -553,8 +548,7 @@ block's registers while a tester uses its TAP (Integration notes, section *Scan 
 What was simulated on the final netlist
 =======================================
 
-Every simulation below ran on a routed netlist without delays: the two of release 1.2 on run s10's, the others on
-run s6's. They show function, not timing. The SRAMs and the clock gate were represented by the project's own
+Every simulation below ran on the final netlist of run s12, without delays. They show function, not timing. The SRAMs and the clock gate were represented by the project's own
 behavioural models. In all but the gate-level testbench, the LVT and SLVT cells ran as their RVT equivalents.
 
 .. list-table::
@@ -563,7 +557,7 @@ behavioural models. In all but the gate-level testbench, the LVT and SLVT cells 
 
    * - Simulation
      - What it does
-     - Run s4 result
+     - Run s12 result
    * - Scan shift, all 16 chains (four-state)
      - ``scan_mode`` 1 and ``scan_en`` 1 from time 0, never lowered. ``rst_n`` and ``s_axi_aresetn`` 1,
        ``tap_trst_n`` 0. ``clk`` and ``s_axi_aclk`` at 10 ns in one phase. The registers start unknown. Into each
@@ -577,14 +571,14 @@ behavioural models. In all but the gate-level testbench, the LVT and SLVT cells 
        MBIST_START, MBIST_STATUS, status scans until DONE or REFUSED, then BYPASS. It requires DONE within 5,000 ``clk``
        cycles, all FAIL bits clear, and ``ingress_ready`` back after BYPASS.
      - PASS. 3,349 ``clk`` cycles to DONE, all ten macros pass. The same check failed, as it should, with a
-       bank SRAM read bit stuck at 1 (run s6's planted faults).
+       bank SRAM read bit stuck at 1 (run s12's planted faults).
    * - Four-state reset
      - func mode. Every register starts unknown, and all three resets are low from time 0. They are released
        after three rising edges of their clocks, with ``tap_tck`` stopped until after the TAP reset ends. Then
        600 idle cycles. No handshake output may be unknown once its domain has been in reset for three edges,
        and ``tap_tdo`` may never be unknown.
      - PASS. ``ingress_ready`` rose 262 cycles after the core reset release.
-   * - Mode change, release 1.2 (four-state)
+   * - Mode change (four-state)
      - Shift mode from time 0 with the resets high and ``tap_trst_n`` low. It shifts random bits through all
        16 chains for 2,556 edges and checks every ``scan_out[k]`` against the bit that entered its chain as many
        edges earlier. Then it lowers ``scan_en``, asserts ``rst_n`` and ``s_axi_aresetn`` for three edges with
@@ -592,11 +586,11 @@ behavioural models. In all but the gate-level testbench, the LVT and SLVT cells 
        runs one checked step: 23 ingress flits for 37 atoms of three home nodes, the drain held by credits and
        then released, every egress flit and sum, and the registers read over AXI4-Lite. ``scan_out`` must be
        0 in every ``clk`` cycle from the fall of ``scan_mode``.
-     - PASS on release 1.2's netlist, with ``scan_out`` at 0 in all 1,321 cycles. On release 1.1's netlist
-       the same simulation fails on ``scan_out`` alone.
-   * - Four-state reset with ``scan_out`` checked, release 1.2
+     - PASS, with ``scan_out`` at 0 in all 1,321 cycles. With the 16 gates held open in a copy of the
+       netlist, as on release 1.1's, it fails on ``scan_out`` alone.
+   * - Four-state reset with ``scan_out`` checked
      - The four-state reset simulation above, with ``scan_out`` required to be 0 from the third ``clk`` edge.
-     - PASS on release 1.2's netlist. Release 1.1's netlist fails it, with ``scan_out`` unknown.
+     - PASS. With the gates held open it fails, with ``scan_out`` unknown.
    * - Gate-level testbench (two-state, run by the sign-off command)
      - The block's own testbench, run from three random starts and from all ones in func mode. It includes
        INTEST in mid-traffic and in mid-drain with credits returned while isolated, BIST with refused

@@ -32,3 +32,8 @@ g1,eco,frozen RTL; release 1.1's final database rebuilt unchanged (final DEF 43d
 s9a,signoff,make signoff on a clean clone of commit 2d01b61 (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) beside a CI dry run and timing sessions,,,,,,,,,,,,sign-off command killed by the kernel for want of memory after 359 s (exit 137); the nine own checks passed; no verdict; run again alone as run s9
 s9,signoff,"make signoff on a clean clone of commit 2d01b61 (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6), alone; gates between port buffer and pin",,,,,,,,,9.0,,,stopped after 3602 s with electrical failed (port_buffers: 16 scan_out ports driven by the gates with no buffer); 22 checks passed by then (frozen 6 of 6; slack 84 of 84; power and ir pass); the constraint audits faults goals and record not reached
 s10,signoff,make signoff on a clean clone of commit 8f37603 (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) alone; release 1.2 (scan_out gates ahead of the port buffers on release 1.1's routed database),,26005,55.37,75.9,0.0,75.9,75.9,3359.9,9.0,0,0,SIGNOFF PASS: 29 checks pass; 5 N/A (lock passed alone in the checkout); frozen 6 of 6 (16 cells added; 0 moved); goals 14 of 14; power 99.1413 mW; IR 2.122% VDD; 19 exceptions; own checks 10 of 10; 3619 hold buffers; three SRAM lead figures 0.1 ps off 1.1's (runs/s10_signoff.rst)
+f1,bench,frozen RTL of release 1.2 with three new testbench runs (axi_unaligned; accepted_at_port; saturation_link),,,,,,,,,,,,12 earlier runs pass; the three new ones fail with 11; 4 and 12 errors; all 15 pass on the mended RTL
+n1,finish,mended RTL; scan_out gates put in at stitching; flow of commit 055631a without the change stage's slow-corner SRAM lead bound,,,,74.2,0.0,74.2,74.2,2308.0,10.4,0,0,clock check failed: SRAM leads of banks 3 and 7 at SS 102.2 and 110.3 ps (limit 100); hand-off check failed on the buffered scan_mode at the gates; deeper clk tree (depth 6 to 9; 319.8 to 355.3 ps) than 1.1's (5 to 7; 288.0 to 331.6 ps)
+n2,finish,as n1 with the change stage's bound of 90 ps on each SRAM lead at SS (commit 055631a),,,55.23,74.2,0.0,74.2,74.2,2308.0,10.4,0,0,clock check 0 failed (leads 49.7 to 90.5 ps at SS; 28.0 to 48.4 ps at FF); hand-off 40 of 40; every own simulation passes; 3372 hold buffers; equivalent to the mended RTL
+s11,signoff,make signoff on a clean clone of commit dae9dcc (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) alone; release 1.3 layout,,,,,,,,,,,,stopped after 15 checks with design failed (bench of 15 runs; at most 12) and structure failed (address bits 1:0 unread and not listed); final DEF 09d95b85 as n2
+s12,signoff,make signoff on a clean clone of commit 295fdea (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) alone; release 1.3 (mended RTL laid out again),150161,25909,55.23,84.8,0.0,84.8,84.8,2395.3,10.1,0,0,SIGNOFF PASS: 28 checks pass; 6 N/A (lock passed in the checkout); power 98.7235 mW; IR 2.056% VDD 1.532% VSS; 19 exceptions; mutants 30 of 30 and 18 of 20; own checks 10 of 10; 3372 hold buffers (target 2900 missed)
