@@ -16,6 +16,18 @@ the TAP (3,349 cycles), the four-state reset (``ingress_ready`` 262 cycles after
 ``scan_out`` checked and the mode-change simulation (``scan_out`` 0 in all 1,321 cycles). ``tb/pending`` held
 its one row, the hold buffers.
 
+Lines of the command's log (``build/signoff/own/signoff.log`` in the clone):
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 1762 s
+   PASS  power        5 of 5 items passed, 1974 s
+   PASS  ir           2 of 2 items passed, 2356 s
+   PASS  mutants      2 of 2 items passed, 3382 s
+           note: survivor 104 (control): rtl/fru_packer.sv:187: the value after 'if (rst || stage_reset) begin' stuck at 1
+   PASS  faults       11 of 11 items passed, 93 s
+   SIGNOFF PASS fru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
 Sign-off checks
 ---------------
 
