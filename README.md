@@ -117,9 +117,13 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   balanced again (integration notes, section *Clocks*). It spreads over 47.6 ps at SS and 33.1 ps at FF, so 12.4
   and 1.9 ps are left against the targets of 60 and 35 ps, and bank 2's SRAM clock leads by 90.5 ps at SS, 9.5 ps
   under the limit of 100.
-- The three new tests run inside the testbench runs `axi` and `saturation`, because the sign-off bench takes
-  twelve runs at most. Each also runs alone (`bash tests/run_bench.sh +test=axi_unaligned`, `+test=accepted_at_port`,
-  `+test=saturation_link`).
+- The four newest tests run inside the testbench runs `axi`, `saturation` and `resets`, because the sign-off bench
+  takes twelve runs at most. Each also runs alone (`bash tests/run_bench.sh +test=axi_unaligned`,
+  `+test=accepted_at_port`, `+test=saturation_link`, `+test=drain_reset`).
+- `drain_reset` gives a core reset in the middle of a drain and checks that the next step returns every node,
+  the lowest ones included (`runs/d1_drain_reset.rst`). It places the reset by what the egress shows, at two
+  points of a drain, and the testbench starts every register at 0, so a random drain state at power-on is not
+  simulated.
 - The testbench's own model of saturating addition (`sat_add`, `sat_event` in `tb/fru_tb.sv`) judges a clamp value
   only in the value already held, not in the other operand, so it misses the interface's second rule (a clamp
   operand gives that clamp). No run reaches that case through the model; `saturation_link` checks fixed values.
@@ -160,10 +164,11 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 - A full sign-off run takes about two hours on this machine with six jobs (run s12: 1 hour 48 minutes), most of it
   in twelve timing sessions, DRC on the sampled windows and four constraint audits. Its main process takes up to
   19 GB, so nothing else of size may run beside it: run s9a was killed for want of memory beside a CI dry run.
-- A dry run of `.ci/run` with an empty HOME on a clean clone of commit 8f4e081, whose design, tests and flow are
-release 1.3's, passed 7 of 7 steps in 8 minutes 21 seconds (model tests, the RTL sign-off checks with bench,
-coverage and mutants, the flow through global placement, equivalence, early sign-off, SLVT share, configuration).
-Later commits change records and documents only.
+- A dry run of `.ci/run` with an empty HOME on a clean clone of commit c486d5c, which adds `drain_reset` to
+  release 1.3's testbench, passed 7 of 7 steps in 10 minutes 48 seconds (model tests, the RTL sign-off checks
+  with bench, coverage and mutants, the flow through global placement, equivalence, early sign-off, SLVT share,
+  configuration). Coverage stayed at 99.17% of lines and 98.91% of branches, and the mutants at 30 of 30 and 18
+  of 20. Later commits change records and documents only.
 
 ## Using the repository
 
