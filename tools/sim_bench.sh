@@ -3,13 +3,25 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+# --extra runs the second bench (tests/drain_reset) instead of tb/fru_tb.sv
+list_args=()
+bench_file=tb/fru_tb.sv
+top=fru_tb
 build=${BENCH_BUILD:-$root/build/bench/poppy}
+if [ "${1:-}" = "--extra" ]; then
+  shift
+  list_args=(--extra)
+  bench_file=tests/drain_reset/fru_drain_reset_tb.sv
+  top=fru_drain_reset_tb
+  build=${BENCH_BUILD:-$root/build/bench/poppy_drain_reset}
+fi
 period_ns=${PERIOD_NS:-1.111}
 threads=${BENCH_JOBS:-4}
 export TMPDIR=${TMPDIR:-/tmp}
 
 # Take the run list from the Verilator script, so that both simulators run the same entries
-mapfile -t runs < <("$root/tests/run_bench.sh" --list)
+mapfile -t runs < <("$root/tests/run_bench.sh" "${list_args[@]}" --list)
 if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do
@@ -40,7 +52,7 @@ mkdir -p "$build"
   for file in tests/models/*.sv; do
     [ "$file" = tests/models/fru_sram_probe_pkg.sv ] || echo "$file"
   done
-  ls tb/*.sv
+  echo "$bench_file"
 } > "$build/files.f"
 while read -r file; do
   if [ ! -f "$file" ]; then
@@ -58,7 +70,7 @@ for run in "${runs[@]}"; do
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 900 poppy sim -f "$build/files.f" --top fru_tb --threads "$threads" --cache "$build/cache" \
+  timeout 900 poppy sim -f "$build/files.f" --top "$top" --threads "$threads" --cache "$build/cache" \
     $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
