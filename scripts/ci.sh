@@ -61,6 +61,10 @@ rtl_job=$!
 run_step model 10 python3 -m pytest -q -p no:cacheprovider tests
 judge model
 
+# Second bench: core reset in the middle of a drain
+run_step drain_reset 10 bash tests/run_bench.sh --extra
+judge drain_reset
+
 # Flow through global placement, with placed timing and the floorplan and scan targets
 run_step flow 45 make -j "$MAKE_JOBS" ci-flow
 judge flow

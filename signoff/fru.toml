@@ -99,3 +99,17 @@ build = "python3 tests/faults/scan_out_ungated.py build/fru/final/fru.v"
 command = "make --no-print-directory sim-mode-change"
 says = "FAIL"
 needs = ["build/fru/final/fru.v", "build/fru/final/chains.tsv", "build/fru/final/fru.odb"]
+
+# The core reset in the middle of a drain, seen to fail when the reset leaves the drain's search position
+[[fault]]
+name = "drain_search_kept"
+patch = "tests/faults/drain_scan_index_kept.patch"
+command = "bash tests/run_bench.sh --extra"
+says = "BENCH FAIL"
+
+# Second bench of the same top: a core reset while a step drains, then a step that must return every atom.
+# Coverage and mutants run it beside tb/fru_tb.sv; CI runs it as a step of its own.
+[[extra_bench]]
+top = "fru_drain_reset_tb"
+files = ["tests/drain_reset/fru_drain_reset_tb.sv"]
+plusargs = ["+test=drain_reset"]

@@ -862,10 +862,8 @@ module fru_tb;
   localparam int WAIT_STEP_DONE = 2;
   localparam int WAIT_TAKEN = 3;
   localparam int WAIT_STEP_FLITS = 4;
-  localparam int WAIT_STEP_PASS = 5;
 
   int wait_flits = 0;
-  int wait_pass = 0;
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -1321,7 +1319,6 @@ module fru_tb;
         WAIT_STEP_DONE: return rx_step > argument;
         WAIT_TAKEN: return tx_taken - tx_base >= longint'(argument);
         WAIT_STEP_FLITS: return step_flits[argument % MAX_STEPS] >= wait_flits || rx_step > argument;
-        WAIT_STEP_PASS: return (rx_step == argument && rx_max_pass >= wait_pass) || rx_step > argument;
         default: return 1'b1;
       endcase
     endfunction
@@ -1337,7 +1334,6 @@ module fru_tb;
                                      timeout);
         WAIT_STEP_FLITS: return $sformatf("step %0d: only %0d of %0d flits left in %0d cycles", argument,
                                           step_flits[argument % MAX_STEPS], wait_flits, timeout);
-        WAIT_STEP_PASS: return $sformatf("step %0d: no flit of pass %0d in %0d cycles", argument, wait_pass, timeout);
         default: return "";
       endcase
     endfunction
@@ -1606,11 +1602,6 @@ module fru_tb;
     task automatic wait_step_flits(input int step, input int count);
       wait_flits = count;
       wait_for(WAIT_STEP_FLITS, step, 20000);
-    endtask
-
-    task automatic wait_step_pass(input int step, input int pass);
-      wait_pass = pass;
-      wait_for(WAIT_STEP_PASS, step, 20000);
     endtask
 
     task automatic run_step(input int timeout, input string what);
@@ -2189,89 +2180,6 @@ module fru_tb;
             $sformatf("DRAIN_CYCLES %0d for one pass of eight nodes, expected %0d to %0d", data, BANK_ENTRIES,
                       2 * BANK_ENTRIES - 1));
       check_credits_home("after a quiet core reset");
-    endtask
-
-    task automatic run_drain_reset();
-      int reset_pass [2];
-      int high_nodes [5];
-      int step;
-      int node;
-      int atom_count;
-      int received;
-      int expected;
-      logic [31:0] status;
-      reset_pass = '{2, 5};
-      high_nodes = '{130, 255, 256, 449, 511};
-      for (int round = 0; round < 2; round++) begin
-
-        // Power on for each round
-        // Atoms missing in one round would otherwise upset the scoreboard of the next.
-        power_on();
-
-        // Spread a step over all 64 map words, one node in each
-        step = tx_step;
-        for (int sweep = 0; sweep < 2; sweep++) begin
-          for (int word = 0; word < 64; word++) begin
-            node = 8 * word + (3 * word + round) % 8;
-            for (int i = 0; i <= word % 6; i++) begin
-              queue_update({9'(node), 15'(29 * i + round)}, small_force(), small_force(), small_force());
-            end
-          end
-        end
-        queue_end_step(0);
-        wait_tx_empty(20000);
-        note($sformatf("step %0d: %0d atoms on 64 nodes, one in each map word, %0d passes", step,
-                       step_expected[step % MAX_STEPS], 64 / DRAIN_GROUP));
-
-        // Reset the core once flits of a middle pass arrive
-        wait_step_pass(step, reset_pass[round]);
-        read_reg(REG_STATUS, status);
-        received = step_received[step % MAX_STEPS];
-        expected = step_expected[step % MAX_STEPS];
-        note($sformatf("core reset at pass %0d, %0d of %0d atoms and %0d flits received, STATUS %08h", rx_max_pass,
-                       received, expected, step_flits[step % MAX_STEPS], status));
-        check(rx_step == step && rx_max_pass >= reset_pass[round] && received < expected && status[2],
-              $sformatf("bench: step %0d was not in its drain at pass %0d when the core reset came", step,
-                        reset_pass[round]));
-        core_reset(8, 1'b1);
-        wait_init($sformatf("core reset at pass %0d", reset_pass[round]));
-        read_expect(REG_STATUS, 32'h003F_7FFF, {10'h0, current_credit_init, 16'h0008},
-                    "STATUS after a core reset in mid-drain");
-
-        // Fill every node of words 0 to 7 and a few high nodes
-        step = tx_step;
-        atom_count = 0;
-        for (int sweep = 0; sweep < 2; sweep++) begin
-          for (node = 0; node < 64; node++) begin
-            for (int i = 0; i <= node % 5; i++) begin
-              queue_update({9'(node), 15'(13 * i + 7 * round)}, small_force(), small_force(), small_force());
-              if (sweep == 0) begin
-                atom_count++;
-              end
-            end
-          end
-          foreach (high_nodes[h]) begin
-            for (int i = 0; i < 3 + h; i++) begin
-              queue_update({9'(high_nodes[h]), 15'(11 * i + round)}, small_force(), small_force(), small_force());
-              if (sweep == 0) begin
-                atom_count++;
-              end
-            end
-          end
-        end
-        queue_end_step(0);
-        note($sformatf("step %0d: %0d atoms on nodes 0 to 63 and %0d high nodes, %0d passes", step, atom_count,
-                       $size(high_nodes), (64 + $size(high_nodes) + DRAIN_GROUP - 1) / DRAIN_GROUP));
-
-        // Return every atom of the step after the reset
-        run_step(20000, $sformatf("step after a core reset at pass %0d", reset_pass[round]));
-        check(step_received[step % MAX_STEPS] == atom_count,
-              $sformatf("%0d of %0d atoms came back after the core reset at pass %0d", step_received[step % MAX_STEPS],
-                        atom_count, reset_pass[round]));
-        read_expect(REG_ACCEPTED, 32'hFFFF_FFFF, 32'(2 * atom_count), "ACCEPTED after a core reset in mid-drain");
-        read_expect(REG_STEPS, 32'hFFFF_FFFF, 32'd1, "STEPS after a core reset in mid-drain");
-        check_credits_home($sformatf("core reset at pass %0d", reset_pass[round]));
-      end
     endtask
 
     task automatic run_intest();
@@ -3529,14 +3437,11 @@ module fru_tb;
       "workload_dilute": runs.run_workload("dilute", "_dilute");
       "latency": runs.run_latency();
       "bist": runs.run_bist();
-      // The sign-off bench takes twelve runs at most, so the newer tests also run after older ones
-      "resets": begin
-        runs.run_resets();
-        runs.run_drain_reset();
-      end
+      "resets": runs.run_resets();
       "intest": runs.run_intest();
       "hazards": runs.run_hazards();
       "overflow": runs.run_overflow();
+      // The sign-off bench takes twelve runs at most, so the newer tests also run after older ones
       "saturation": begin
         runs.run_saturation();
         runs.run_saturation_link();
@@ -3551,7 +3456,6 @@ module fru_tb;
       "axi_unaligned": runs.run_axi_unaligned();
       "accepted_at_port": runs.run_accepted_at_port();
       "saturation_link": runs.run_saturation_link();
-      "drain_reset": runs.run_drain_reset();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(50);

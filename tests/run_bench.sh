@@ -3,10 +3,26 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-$root/build/bench/verilator}
 period_ns=${PERIOD_NS:-1.111}
 jobs=${BENCH_JOBS:-4}
 export TMPDIR=${TMPDIR:-/tmp}
+
+# The second bench of the same top: core reset in the middle of a drain
+extra_runs=(
+  "+test=drain_reset"
+)
+
+# --extra runs the second bench instead of tb/fru_tb.sv
+if [ "${1:-}" = "--extra" ]; then
+  shift
+  bench_file=tests/drain_reset/fru_drain_reset_tb.sv
+  top=fru_drain_reset_tb
+  build=${BENCH_BUILD:-$root/build/bench/drain_reset}
+else
+  bench_file=tb/fru_tb.sv
+  top=fru_tb
+  build=${BENCH_BUILD:-$root/build/bench/verilator}
+fi
 
 runs=(
   "+test=workload"
@@ -22,6 +38,10 @@ runs=(
   "+test=random +seed=1"
   "+test=workload_dilute"
 )
+
+if [ "$top" != fru_tb ]; then
+  runs=("${extra_runs[@]}")
+fi
 
 # List the runs, one plusargs entry a line
 if [ "${1:-}" = "--list" ]; then
@@ -63,7 +83,7 @@ files+=(tests/models/fru_sram_probe_pkg.sv)
 for file in tests/models/*.sv; do
   [ "$file" = tests/models/fru_sram_probe_pkg.sv ] || files+=("$file")
 done
-files+=(tb/*.sv)
+files+=("$bench_file")
 for file in "${files[@]}"; do
   if [ ! -f "$file" ]; then
     echo "missing source $file"
@@ -75,7 +95,7 @@ done
 mkdir -p "$build"
 echo "building the testbench in $build"
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal --top-module fru_tb -Mdir "$build/obj" -j "$jobs" \
+if ! verilator --binary --timing -Wno-fatal --top-module "$top" -Mdir "$build/obj" -j "$jobs" \
      "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed"
@@ -92,7 +112,7 @@ for run in "${runs[@]}"; do
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/Vfru_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 600 "$build/obj/V$top" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
@@ -106,7 +126,10 @@ for run in "${runs[@]}"; do
   fi
   printf '%-28s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | tr '\n' ' ')"
   if [ "$verdict" = FAIL ]; then
-    grep -E 'ERROR|BENCH FAIL|%Error' "$log" | head -5 | sed 's/^/    /'
+    grep -E 'ERROR|%Error' "$log" | head -5 | sed 's/^/    /'
+    # The bench's own verdict, or the lack of one
+    grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 | sed 's/^/    /'
+    grep -q -E '^BENCH (PASS|FAIL)' "$log" || echo "    no BENCH verdict (exit $status)"
   fi
 done
 printf 'all runs took %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
