@@ -42,10 +42,10 @@ What changed
   integration notes*, section *Clocks*). The chains have the same lengths, two lockup latches and a new order;
   ``chains.tsv`` and the *Leatherback-FRU test-mode notes* give them.
 - The testbench's runs ``axi`` and ``saturation`` go on into three new tests, which fail on the RTL of 1.2.
-- After run s12, the testbench's run ``resets`` goes on into the test ``drain_reset``, which resets the core in
-  the middle of a drain and checks that the next step returns every node (*Run d1*, ``runs/d1_drain_reset.rst``).
-  The RTL and the layout are unchanged. Run s12 ran the testbench without it, and the sign-off checks of the
-  bench, coverage and mutants passed with it in a CI dry run on commit c486d5c.
+- After run s12, a second bench of the same top, ``tests/drain_reset/fru_drain_reset_tb.sv``, holds the test
+  ``drain_reset``, which resets the core in the middle of a drain and checks that the next step returns every
+  node (*Run d2*, ``runs/d2_drain_reset_bench.rst``). CI runs it, and sign-off's coverage and mutants run it as an
+  extra bench. ``tb/fru_tb.sv`` stays as run s12 ran it. The RTL and the layout are unchanged.
 
 Measured results
 ----------------
@@ -77,10 +77,11 @@ Open items
 Known weaknesses
 ----------------
 
-Those of release 1.2 stand, with new figures in the README. Two are new: the testbench's own model of saturating
-addition misses the interface's rule for a clamp in the other operand (no run reaches it through the model), and
-the four newest tests run inside the runs ``axi``, ``saturation`` and ``resets``, since the sign-off bench takes
-twelve runs at most.
+Those of release 1.2 stand, with new figures in the README. Three are new: the testbench's own model of saturating
+addition misses the interface's rule for a clamp in the other operand (no run reaches it through the model);
+the three newest tests of ``tb/fru_tb.sv`` run inside the runs ``axi`` and ``saturation``, since the sign-off bench
+takes twelve runs at most; and the second bench is run neither by sign-off's bench check nor on the gate-level
+netlists, and the release bars do not count it.
 
 Release 1.2
 ===========

@@ -722,6 +722,10 @@ own targets for it:
      - every run passes on the mended RTL, and the runs ``axi`` and ``saturation``, which go on into the three
        new tests, fail on the RTL of 1.2
      - ``tests/run_bench.sh`` and the sign-off bench.
+   * - Core reset in the middle of a drain
+     - the next step returns every atom, the lowest nodes included
+     - The second bench, ``drain_reset`` (``tests/run_bench.sh --extra``), in CI and in sign-off's coverage and
+       mutants.
    * - ACCEPTED and ERROR.RESERVED_ID
      - every read counts each flit taken at or before the ``clk`` edge that takes its address, and none later
      - The testbench run ``axi`` (its ``accepted_at_port`` part).

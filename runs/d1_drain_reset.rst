@@ -1,6 +1,10 @@
 Run d1: a core reset in the middle of a drain
 =============================================
 
+This record gives the run of commit c486d5c, in which ``drain_reset`` sat inside ``tb/fru_tb.sv``. The test
+now runs in a second bench of its own (*Run d2*, ``runs/d2_drain_reset_bench.rst``), and ``tb/fru_tb.sv`` is
+as release 1.3's sign-off ran it.
+
 The *Leatherback-FRU interface* (section *Resets*) says that ``rst_n`` resets every register of the core, the
 drain included. No testbench run gave a core reset while a drain was under way, so the drain's search position,
 the word of the presence map that the next load reads (``scan_index`` in ``fru_drain``), could keep its value

@@ -38,3 +38,4 @@ n2,finish,as n1 with the change stage's bound of 90 ps on each SRAM lead at SS (
 s11,signoff,make signoff on a clean clone of commit dae9dcc (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) alone; release 1.3 layout,,,,,,,,,,,,stopped after 15 checks with design failed (bench of 15 runs; at most 12) and structure failed (address bits 1:0 unread and not listed); final DEF 09d95b85 as n2
 s12,signoff,make signoff on a clean clone of commit 295fdea (SIGNOFF_ARGS=--record; SIGNOFF_JOBS=6) alone; release 1.3 (mended RTL laid out again),150161,25909,55.23,84.8,0.0,84.8,84.8,2395.3,10.1,0,0,SIGNOFF PASS: 28 checks pass; 6 N/A (lock passed in the checkout); power 98.7235 mW; IR 2.056% VDD 1.532% VSS; 19 exceptions; mutants 30 of 30 and 18 of 20; own checks 10 of 10; 3372 hold buffers (target 2900 missed)
 d1,bench,RTL of release 1.3 and a copy whose core reset leaves the drain's search position (fru_drain scan_index); new test drain_reset in the run resets,,,,,,,,,,,,all 12 runs pass on the RTL; resets fails on the copy with 5 errors (13 and 7 of 215 atoms back after resets at passes 2 and 5) (runs/d1_drain_reset.rst)
+d2,bench,RTL of release 1.3 and a copy with tests/faults/drain_scan_index_kept.patch (core reset leaves fru_drain scan_index); drain_reset as a second bench (tests/drain_reset/fru_drain_reset_tb.sv) with tb/fru_tb.sv as locked,,,,,,,,,,,,drain_reset passes on the RTL (9575 cycles) and fails on the copy with 5 errors (13 and 7 of 215 atoms back); the 12 runs of tb/fru_tb.sv pass; signoff --only lock design bench coverage mutants: PARTIAL with all five passing (99.17% lines; 98.91% branches; mutants 30 of 30 and 18 of 20) (runs/d2_drain_reset_bench.rst)

@@ -117,13 +117,18 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
   balanced again (integration notes, section *Clocks*). It spreads over 47.6 ps at SS and 33.1 ps at FF, so 12.4
   and 1.9 ps are left against the targets of 60 and 35 ps, and bank 2's SRAM clock leads by 90.5 ps at SS, 9.5 ps
   under the limit of 100.
-- The four newest tests run inside the testbench runs `axi`, `saturation` and `resets`, because the sign-off bench
-  takes twelve runs at most. Each also runs alone (`bash tests/run_bench.sh +test=axi_unaligned`,
-  `+test=accepted_at_port`, `+test=saturation_link`, `+test=drain_reset`).
-- `drain_reset` gives a core reset in the middle of a drain and checks that the next step returns every node,
-  the lowest ones included (`runs/d1_drain_reset.rst`). It places the reset by what the egress shows, at two
-  points of a drain, and the testbench starts every register at 0, so a random drain state at power-on is not
-  simulated.
+- The three newest tests of `tb/fru_tb.sv` run inside the testbench runs `axi` and `saturation`, because the
+  sign-off bench takes twelve runs at most. Each also runs alone (`bash tests/run_bench.sh +test=axi_unaligned`,
+  `+test=accepted_at_port`, `+test=saturation_link`).
+- `tb/fru_tb.sv` is locked as release 1.3's sign-off ran it, so the test `drain_reset` is a second bench of the
+  same top, `tests/drain_reset/fru_drain_reset_tb.sv` (`bash tests/run_bench.sh --extra`), with the harness of
+  `tb/fru_tb.sv` (`runs/d2_drain_reset_bench.rst`). It gives a core reset in the middle of a drain and checks that
+  the next step returns every node, the lowest ones included. CI runs it as a step of its own, and sign-off's
+  coverage and mutants run it as an extra bench; sign-off's bench check, the gate-level simulations and the
+  release bars do not. It places the reset by what the egress shows, at two points of a drain, and the bench
+  starts every register at 0, so a random drain state at power-on is not simulated. Its fault
+  `drain_search_kept` in `signoff/fru.toml` passed sign-off's faults check in a run of that fault alone; no full
+  sign-off run has included it.
 - The testbench's own model of saturating addition (`sat_add`, `sat_event` in `tb/fru_tb.sv`) judges a clamp value
   only in the value already held, not in the other operand, so it misses the interface's second rule (a clamp
   operand gives that clamp). No run reaches that case through the model; `saturation_link` checks fixed values.
@@ -164,20 +169,22 @@ therefore no timing across levels to check, and sign-off's timing of the flat la
 - A full sign-off run takes about two hours on this machine with six jobs (run s12: 1 hour 48 minutes), most of it
   in twelve timing sessions, DRC on the sampled windows and four constraint audits. Its main process takes up to
   19 GB, so nothing else of size may run beside it: run s9a was killed for want of memory beside a CI dry run.
-- A dry run of `.ci/run` with an empty HOME on a clean clone of commit c486d5c, which adds `drain_reset` to
-  release 1.3's testbench, passed 7 of 7 steps in 10 minutes 48 seconds (model tests, the RTL sign-off checks
-  with bench, coverage and mutants, the flow through global placement, equivalence, early sign-off, SLVT share,
-  configuration). Coverage stayed at 99.17% of lines and 98.91% of branches, and the mutants at 30 of 30 and 18
-  of 20. Later commits change records and documents only.
+- A dry run of `.ci/run` with an empty HOME on a clean clone of commit c54274c, whose design, benches and flow are
+  those of this README, passed 8 of 8 steps in 10 minutes 34 seconds (model tests, the
+  second bench, the RTL sign-off checks with lock, bench, coverage and mutants, the flow through global placement,
+  equivalence, early sign-off, SLVT share, configuration); the lock check passed against the locked files.
+  Coverage stayed at 99.17% of lines and 98.91% of branches, and the mutants at 30 of 30 and 18 of 20.
+  Later commits change records and documents only.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | The test command. Model tests, the RTL sign-off checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early sign-off of the placed design and the project's own layout and SLVT checks. |
+| `make ci` | The test command. Model tests, the second bench, the RTL sign-off checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early sign-off of the placed design and the project's own layout and SLVT checks. |
 | `make signoff` | Builds the final layout from the RTL, the GDS and the hand-off views, runs the sign-off command on `signoff/fru.toml` (all four modes), then the project's own checks: scan shift through every chain, BIST through the TAP and the four-state reset simulation on the final netlist, the SLVT share, the outline, the clock tree, the hand-off package, the reset simulation with `scan_out` checked and the mode-change simulation. It lists the rows of `tb/pending`. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`; `SIGNOFF_JOBS` sets the command's jobs (4 by default, 6 in run s11). |
 | `signoff run signoff/fru.toml --release --out build/signoff/release` | The release bars on what `make signoff` built, in a run of its own once that run's record is committed. It compares the figures with `runs/signoff.csv` and allows no open item. |
 | `bash tests/run_bench.sh` | Every testbench run in Verilator, about 2 s after a 30 s build. |
+| `bash tests/run_bench.sh --extra` | The second bench (`drain_reset`) in Verilator, under 1 s after a 15 s build. |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `views` | One stage each, with a saved database under `build/fru/`. A stage is rebuilt when its inputs change. `eco` is the engineering change on the routed layout: it sets the SRAM clock leads on extracted wires and repairs the last violations. |
 | `make eco-timing` | Every mode timed at SS and FF on the parasitics of the engineering change. |
 | `make handoff` | The hand-off package of the final layout under `build/fru/handoff/`: GDS, LEF, netlist, pin order, Liberty at SS, TT and FF, SPEF, SDC of each mode, the scan chain description and a manifest, with a check that each port's direction and width agree across them. |
